@@ -102,6 +102,42 @@ At synthesis the SRAM read path and the merge loop exceed their share by 13 ps a
 The ingress count misses its budget by 218 ps in RVT cells alone and meets it by 155 ps in LVT cells.
 The flow therefore needs mixed threshold voltages, or the population count takes one of the two spare pipeline cycles that *Pipeline* keeps for it.
 
+Repair targets
+~~~~~~~~~~~~~~
+
+The flow repairs to targets a little inside the constraints, so that extraction, the typical corner and the next sign-off revision find margin left.
+Both corners, SS and FF, are loaded in every repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - constraint
+     - flow's target
+     - reason
+   * - data-net transition
+     - 250 ps
+     - 150 ps (``-slew_margin 40``)
+     - the next sign-off revision sets 160 ps
+   * - setup slack after the clock tree and at global route
+     - 0
+     - +10 ps (``-setup_margin``)
+     - room for the buffering of the SRAM nets that the next revision brings
+   * - hold slack
+     - 0 with 5 ps of uncertainty
+     - +10 ps (``-hold_margin``)
+     - estimated against extracted wires, and one corner against two in a session
+   * - hold at the SRAM inputs
+     - 50 ps of library hold, 5 ps of uncertainty
+     - 10 ps of uncertainty and the 10 ps margin
+     - the next revision sets 10 ps of hold uncertainty there
+   * - SRAM clock lead at SS
+     - none
+     - about 60 ps, between 45 and 75 ps
+     - read path and hold at the SRAM inputs (*Floorplan*, *Clock tree*)
+
+Sign-off also holds register clock pins to 60 ps of transition at TT, well under the 100 ps that the constraints set for the clock network at every corner.
+
 Crossings and resets
 ~~~~~~~~~~~~~~~~~~~~
 

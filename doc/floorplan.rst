@@ -139,3 +139,56 @@ The 87 ``cfg_clk`` flops (``u_cfg_port`` and ``u_cfg_reset_sync``) form chain 7 
 The 1,806 ``clk`` flops are cut by x position into seven slices of 258 flops, and chain *k* climbs the west half of slice *k* from ``scan_in[k]`` and comes back down the east half to ``scan_out[k]``.
 No chain ends on the first stage of a synchronizer.
 ``SDFH`` has only an inverted output, so every stage of a chain inverts.
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters at the middle of the south edge and drives two trees, one for the registers and one for the SRAMs.
+
+The register tree is built by the tree builder from ``BUFx12`` LVT buffers, with clock wires estimated as M5, whose resistance is about a third of the platform's default clock figure.
+The tree builder clocks the 19 clock gates from a branch of their own, builds a tree under each gate, and balances the gated registers against the ungated ones with delay buffers.
+It leaves each leaf buffer at a branch point of its tree, which can be tens of microns from registers that placement moved away from the rest of their group.
+The flow therefore moves every leaf buffer to the centre of its registers, and splits a leaf whose registers spread over more than 24 um in two.
+``cfg_clk`` has a small tree of its own for the 87 flip-flops of the register port.
+
+The SRAM clock pins (``rclk`` and ``wclk``, 25 fF each) are taken off before the register tree is built, since the tree builder would put them on a macro tree of their own and clock them about 150 ps early.
+After the register tree, they hang on a branch of their own, which follows the table columns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - buffers
+     - place
+   * - root
+     - one ``BUFx12``, with pad buffers ahead of it
+     - beside the ``clk`` pin
+   * - table
+     - one ``BUFx12`` for each table
+     - in the table's channel, midway between its north and south SRAMs
+   * - SRAM
+     - one ``BUFx12`` for each SRAM, driving both its clock pins (50 fF)
+     - in the channel, just outside the keep-out halo, beside the clock pins
+
+The branch is meant to reach the SRAMs about 60 ps before the mean register clock at SS, so that the read path gains that time and the SRAM inputs, which need 50 ps of hold, need fewer hold buffers.
+The stage measures the lead after the branch is built and puts a ``BUFx12`` of about 25 ps ahead of the root while the lead exceeds 75 ps, and it stops if the lead falls under 45 ps.
+The lead shrinks at FF with the buffer delays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - SRAM clock lead at SS and FF, after the clock-tree stage
+     - 59.0 ps and 32.2 ps, one pad buffer
+     - route-3
+   * - mean register clock arrival at SS, TT and FF
+     - 262, 193 and 153 ps
+     - route-3, sign-off
+   * - register clock skew, port register skew
+     - 52 ps, 16 ps
+     - route-3, sign-off
+   * - worst register clock slew at TT
+     - 62.3 ps on one leaf net, over sign-off's 60 ps
+     - route-3, sign-off

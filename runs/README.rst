@@ -100,5 +100,14 @@ Area is standard cells, taps and SRAMs as ``report_design_area`` gives it.
      - 0
      - 6,370 (62%)
      - route-2.rst
+   * - route-3
+     - GDS and a whole sign-off run
+     - +139.7 (sign-off, func)
+     - 0.0
+     - +7.3 (sign-off, func)
+     - 0
+     - 0
+     - 62.1% utilization
+     - route-3.rst
 
 place-2 took over the fixes found in place-1 (gain-based buffering, no blockages at legalization, tie cells counted in the outline) and made no decision of its own.

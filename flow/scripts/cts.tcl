@@ -27,6 +27,83 @@ foreach inst $srams {
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
   -sink_clustering_enable -balance_levels -repair_clock_nets
 
+# leaf buffers beside their registers
+# the tree builder leaves a leaf buffer at its branch point, up to 40 um from registers
+# that placement moved away from the rest of their gate's group, and the routed wire then
+# gave 62 ps of clock slew at TT against sign-off's 60 (route-3), so each leaf buffer
+# moves to the centre of its registers, and a leaf whose registers spread over more
+# than 24 um is split in two along its longer side
+proc centroid { iterms } {
+  set x_sum 0.0
+  set y_sum 0.0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] -> x y
+    set x_sum [expr {$x_sum + $x}]
+    set y_sum [expr {$y_sum + $y}]
+  }
+  return [list [expr {round($x_sum / [llength $iterms])}] [expr {round($y_sum / [llength $iterms])}]]
+}
+
+set split_leaves 0
+set moved_leaves 0
+foreach net [$block getNets] {
+  if { [$net getSigType] != "CLOCK" } {
+    continue
+  }
+  set driver "NULL"
+  set sinks {}
+  set dummies {}
+  set branches 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isOutputSignal] } {
+      set driver $iterm
+    } elseif { [string match SDFH* [[$inst getMaster] getName]] } {
+      lappend sinks $iterm
+    } elseif { [string match clkload* [$inst getName]] } {
+      lappend dummies $inst
+    } else {
+      incr branches
+    }
+  }
+  if { $driver == "NULL" || $branches > 0 || [llength $sinks] < 2 ||
+       ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+    continue
+  }
+  set buffer [$driver getInst]
+  set places [lmap iterm $sinks { list $iterm {*}[lrange [$iterm getAvgXY] 1 2] }]
+  set xs [lmap place $places { lindex $place 1 }]
+  set ys [lmap place $places { lindex $place 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if { $width + $height <= 24 * $dbu } {
+    set place [centroid $sinks]
+  } else {
+    set ordered [lmap place [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $places] { lindex $place 0 }]
+    set half [expr {[llength $ordered] / 2}]
+    set twin [odb::dbInst_create $block [$buffer getMaster] [$buffer getName]_split]
+    [$twin findITerm A] connect [[$buffer findITerm A] getNet]
+    set twin_net [odb::dbNet_create $block [$buffer getName]_split_net]
+    $twin_net setSigType CLOCK
+    [$twin findITerm Y] connect $twin_net
+    foreach iterm [lrange $ordered $half end] {
+      $iterm disconnect
+      $iterm connect $twin_net
+    }
+    $twin setLocation {*}[centroid [lrange $ordered $half end]]
+    $twin setPlacementStatus PLACED
+    set place [centroid [lrange $ordered 0 [expr {$half - 1}]]]
+    incr split_leaves
+  }
+
+  # the dummy loads of the balancing go with their buffer
+  foreach inst [list $buffer {*}$dummies] {
+    $inst setLocation {*}$place
+  }
+  incr moved_leaves
+}
+puts "leaf buffers: $moved_leaves moved to their registers, $split_leaves of them split in two"
+
 # SRAM branch
 # each SRAM gets a BUFx12 beside its clock pins, since its two pins load 50 fF, each
 # table a BUFx12 in its channel, and the branch a root beside the clk pin

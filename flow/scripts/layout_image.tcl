@@ -4,14 +4,14 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 
-# cell and SRAM outlines, and on a routed database the signal wires of M2 to M7
+# cell and SRAM outlines, and on a routed database the wires of M2 to M4, which stay off the SRAMs
 gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Misc/Instances/*" visible false
 gui::set_display_controls "Misc/Instances/Names" visible false
 gui::set_display_controls "Misc/Instances/Pins" visible false
 if { [info exists ::env(IMAGE_WIRES)] } {
-  foreach layer {M2 M3 M4 M5 M6 M7} {
+  foreach layer {M2 M3 M4} {
     gui::set_display_controls "Layers/$layer" visible true
   }
   gui::set_display_controls "Nets/Power" visible false

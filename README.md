@@ -8,8 +8,11 @@ The block is one flat level, `whinchat_fbd`, in ASAP7 at 800 MHz (SS, 0.63 V, 10
 ![placed layout](runs/place-3.png)
 
 The block is not signed off yet.
-The flow runs from synthesis to a routed database with no router violation (run route-2), but no GDS has been streamed and no whole `signoff run` on a routed database has been made, so `signoff/pending` lists every check that waits for one.
-The RTL is not frozen yet.
+The first whole `signoff run` on a routed database and its GDS (run route-3) failed two items: the register clock slew at TT (62.3 ps on one leaf net, against 60) and the run record, which had not been written.
+The clock-tree stage now moves each leaf buffer to its registers; `make signoff` from a clean checkout carries that through to GDS and sign-off.
+
+The RTL is frozen as of commit 23d2a9a, the RTL that route-3 signed off in every item but the two above.
+From here an RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
