@@ -79,8 +79,14 @@ check {abs($aspect - 1.6) <= 0.05} "core aspect is $aspect, not 1.6"
 set placed_area 0.0
 set cells 0
 set slvt 0
+set fillers 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  # fillers of the final stage take no part in utilization
+  if { [$master getType] == "CORE_SPACER" } {
+    incr fillers
+    continue
+  }
   set placed_area [expr {$placed_area + [area $master]}]
   if { [$master isBlock] || [$master getType] == "CORE_WELLTAP" } {
     continue
@@ -95,7 +101,7 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100 * $placed_area / ($core_width * $core_height)}]
 set slvt_share [expr {100.0 * $slvt / max($cells, 1)}]
-puts [format "placed: %d cells, utilization %.2f%%, SLVT %.1f%% of cells" $cells $utilization $slvt_share]
+puts [format "placed: %d cells and %d fillers, utilization %.2f%% without fillers, SLVT %.1f%% of cells" $cells $fillers $utilization $slvt_share]
 check {$utilization <= 70.0} "utilization $utilization% leaves too little room for the clock tree and hold buffers"
 check {$slvt_share <= 25.0} "SLVT share $slvt_share% is over 25%"
 
@@ -234,8 +240,11 @@ foreach net [$block getNets] {
   if { $wire == "NULL" } {
     continue
   }
-  foreach shape [$wire getShapes] {
-    if { [[$shape getTechLayer] getName] in {M8 M9} } {
+  # each segment and via of the routed wire gives the layer it is on
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while { [set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE } {
+    if { [[$decoder getLayer] getName] in {M8 M9} } {
       incr high_wires
     }
   }

@@ -109,5 +109,23 @@ Area is standard cells, taps and SRAMs as ``report_design_area`` gives it.
      - 0
      - 62.1% utilization
      - route-3.rst
+   * - signoff-1
+     - ``make signoff`` from a clean checkout: GDS, sign-off OPEN on the run record alone
+     - +134.6 (sign-off, func)
+     - 0.0
+     - +3.0 (sign-off, func and shift)
+     - 0
+     - 0
+     - 62.29% utilization, 2,936.5 of standard cells
+     - signoff-1.rst
+   * - route-4
+     - route of signoff-1's commit at 7 threads in the cache; same figures as signoff-1
+     - +134.6
+     - 0.0
+     - +3.0
+     - 0
+     - 0
+     - as signoff-1
+     - signoff-1.rst
 
 place-2 took over the fixes found in place-1 (gain-based buffering, no blockages at legalization, tie cells counted in the outline) and made no decision of its own.

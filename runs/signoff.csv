@@ -1,0 +1,18 @@
+name,figure,value
+whinchat_fbd,bench_cycles,8270
+whinchat_fbd,bench_latency_cycles,7
+whinchat_fbd,bench_records_per_cycle,1
+whinchat_fbd,cell_area_um2,2936.51
+whinchat_fbd,core_area_um2,10254.1
+whinchat_fbd,die_area_um2,11172.2
+whinchat_fbd,excepted_endpoints,1432
+whinchat_fbd,exceptions,14
+whinchat_fbd,hold_slack_ns,0.002995
+whinchat_fbd,latency_spread_cycles,0
+whinchat_fbd,max_delays_ns,1.25
+whinchat_fbd,period_ns,1.25
+whinchat_fbd,power_mw,89.6663
+whinchat_fbd,setup_slack_ns,0.134631
+whinchat_fbd,synth_cells,16562
+whinchat_fbd,timed_endpoints,9742
+whinchat_fbd,wire_length_um,241131
