@@ -42,12 +42,13 @@ ci:
 	echo "$$pass passed, $$fail failed"; \
 	test $$fail -eq 0
 
-# every result from the sources to GDS, then the sign-off command and the project's own checks
+# every result from the sources to GDS, then the sign-off command, the project's own checks and the hand-off views
 signoff: final
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-command || status=1; \
 	$(MAKE) --no-print-directory checks CHECKS_DB=build/flow/final.odb || status=1; \
 	$(MAKE) --no-print-directory check-floorplan CHECK_DB=build/flow/final.odb || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
 
 signoff-command:

@@ -51,7 +51,7 @@ The project needs these tools on the PATH: the `signoff` command (the project's 
 | `make early` | `signoff run --early` on the placed database |
 | `make route`, `make final` | clock tree, global and detailed routing, fill and GDS |
 | `make checks` | the project's own checks (scan shift, four-state reset, clock-net transition, skew, SLVT share, hold-buffer area, utilization, B0 preview) |
-| `make signoff` | every result to GDS, then `signoff run` and the project's own checks |
+| `make signoff` | every result to GDS, then `signoff run`, the project's own checks and the hand-off views |
 | `make views` | hand-off views in `build/views/`: GDS, abstract LEF, netlist, SPEF, constraints of both modes, and a Liberty timing model for SS, TT and FF, each corner written in an OpenROAD session of its own |
 | `make ci` | everything that CI runs |
 
