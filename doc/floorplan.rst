@@ -181,14 +181,17 @@ The lead shrinks at FF with the buffer delays.
      - value
      - run
    * - SRAM clock lead at SS and FF, after the clock-tree stage
-     - 59.0 ps and 32.2 ps, one pad buffer
-     - route-3
+     - 62.4 ps and 33.8 ps, one pad buffer
+     - signoff-1
+   * - SRAM clock pins ahead of the mean register clock at SS, routed
+     - 52.5 to 58.4 ps
+     - signoff-1, ``make checks``
    * - mean register clock arrival at SS, TT and FF
-     - 262, 193 and 153 ps
-     - route-3, sign-off
-   * - register clock skew, port register skew
-     - 52 ps, 16 ps
-     - route-3, sign-off
+     - 263.2, 193.0 and 153.9 ps
+     - signoff-1, sign-off
+   * - register clock arrivals at SS, port register skew
+     - 233.7 to 286.7 ps, 18.9 ps
+     - signoff-1, ``make checks`` and sign-off
    * - worst register clock slew at TT
-     - 62.3 ps on one leaf net, over sign-off's 60 ps
-     - route-3, sign-off
+     - 54.2 ps (sign-off's limit 60 ps); 62.3 ps in route-3, before the leaf buffers were moved
+     - signoff-1, sign-off

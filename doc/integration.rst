@@ -74,3 +74,34 @@ Power
 The block's supply pins are its M9 straps.
 The power grid inside the block was sized for a static drop of at most 2% of the supply on each rail, with 2.5 mW for each SRAM (an estimate).
 The chip grid must connect to the M9 straps, and its own drop adds to the block's.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the routed block into ``build/views/``, and ``make signoff`` writes them after the sign-off command and the project's own checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - what it is
+   * - ``whinchat_fbd.gds``
+     - the layout; the SRAM cells are empty, since the SRAM view of the kit has no layout
+   * - ``whinchat_fbd.lef``
+     - the abstract: outline, pins and obstructions on every layer the block uses
+   * - ``whinchat_fbd.v``
+     - the final netlist, with fillers and taps left out
+   * - ``whinchat_fbd.spef``
+     - parasitics extracted from the routed database
+   * - ``whinchat_fbd_func.sdc``, ``whinchat_fbd_shift.sdc``
+     - the constraints of the two modes, as the block was signed off
+   * - ``whinchat_fbd_ss.lib``, ``whinchat_fbd_tt.lib``, ``whinchat_fbd_ff.lib``
+     - timing models of the block, one a corner
+
+Each timing model is written in a session with only its own corner's cells loaded, since with several corners loaded the fast model takes the slow clock-to-output, which hides hold misses at the top.
+The models are written from the functional constraints without ``set_driving_cell``, so that the driving cell of the clock port is not counted into every arc.
+The SRAM has a typical view only, so every SRAM arc in the three models is that one view's: the models are estimates where an SRAM is on the path.
+
+The block's clock latency is part of the models.
+In run signoff-1 the mean ``clk`` arrival at the registers was 263.2 ps at SS, 193.0 ps at TT and 153.9 ps at FF, and the ``cfg_clk`` arrival 69.4 ps at SS; the chip's clock tree should deliver the block's clock pin that much earlier than its own registers nearby.
+Scan chains 0 to 6 hold 258 ``clk`` flip-flops each and give the shifted data back as it went in; chain 7 holds the 87 ``cfg_clk`` flip-flops and inverts it (``make checks``, run signoff-1).

@@ -30,7 +30,19 @@ proc read_corner { corner } {
 if { $view == "physical" } {
   read_db $build_dir/final.odb
   write_abstract_lef -bloat_occupied_layers $view_dir/$top.lef
-  write_verilog $view_dir/$top.v
+  # fillers and taps have no function, so the netlist leaves them out
+  set physical_only {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if { [$master getType] in {CORE_SPACER CORE_WELLTAP} } {
+        lappend physical_only [$master getName]
+      }
+    }
+  }
+  if { [llength $physical_only] == 0 } {
+    utl::error FLW 82 "no filler or tap masters found in the libraries"
+  }
+  write_verilog -remove_cells $physical_only $view_dir/$top.v
   file copy -force $build_dir/final.spef $view_dir/$top.spef
   file copy -force $::env(FUNC_SDC) $view_dir/${top}_func.sdc
   file copy -force $::env(SHIFT_SDC) $view_dir/${top}_shift.sdc

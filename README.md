@@ -5,37 +5,46 @@ It takes one fail record per cycle from the memory BIST fabric on an AXI4-Stream
 On command it drains the tables as events of their own.
 The block is one flat level, `whinchat_fbd`, in ASAP7 at 800 MHz (SS, 0.63 V, 100 C) with twelve `fakeregfile_128x64` SRAMs.
 
-![placed layout](runs/place-3.png)
+![routed layout: cell and SRAM outlines with the wires of M2 to M4](runs/signoff-1.png)
 
 The block is not signed off yet.
-The first whole `signoff run` on a routed database and its GDS (run route-3) failed two items: the register clock slew at TT (62.3 ps on one leaf net, against 60) and the run record, which had not been written.
-The clock-tree stage now moves each leaf buffer to its registers; `make signoff` from a clean checkout carries that through to GDS and sign-off.
+`make signoff` from a clean checkout (run signoff-1, commit 8f0efc3) reached GDS and the sign-off command's verdict in both modes at SS, TT and FF: 27 checks passed and the one open item was the run record, which can only be written from a routed database.
+`runs/signoff.csv` was then written with `signoff run --record` on that database, and the pending list is empty.
+The project's own checks passed 8 of 8 in that run; the floorplan check failed on the final database for a fault of its own, since fixed (`runs/signoff-1.rst`).
 
-The RTL is frozen as of commit 23d2a9a, the RTL that route-3 signed off in every item but the two above.
+The RTL is frozen as of commit 23d2a9a, the RTL of every routed run.
 From here an RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
+Sign-off figures are those of `signoff run` in run signoff-1, on the final database with extracted parasitics.
+
 | target | limit | result | run | commit |
 |---|---|---|---|---|
-| throughput | 1 record per cycle | 1.0 | bench `+test=workload` | 23d2a9a |
-| latency, equal for every record | at most 9 cycles | 7 in every run | bench, all runs | 23d2a9a |
-| mutants caught | 85% of 30, 70% of 20 in control | bars met, one survivor | `signoff --only mutants` | 23d2a9a |
-| RTL coverage | 90% of lines and branches | bars met | `signoff --only coverage` | 23d2a9a |
-| gate-level runs | every run on both netlists | 22 of 22 items, on the clock-tree database | logic-1 | 486cfd5 |
-| standard cells | about 50,000 (estimate), at most 150,000 | 14,833 after synthesis | `signoff --only size` | 23d2a9a |
-| starting utilization | 54% | 53.99% | place-5 | a290c5d |
+| throughput | 1 record per cycle | 1.0 | bench `+test=workload`, signoff-1 | 8f0efc3 |
+| latency, equal for every record | at most 9 cycles | 7 in every run | bench, signoff-1 | 8f0efc3 |
+| mutants caught | 85% of 30, 70% of 20 in control | bars met, one survivor | signoff-1 | 8f0efc3 |
+| RTL coverage | 90% of lines and branches | bars met | signoff-1 | 8f0efc3 |
+| gate-level runs | every run on both netlists | 22 of 22 items on the final netlist | signoff-1 | 8f0efc3 |
+| standard cells | about 50,000 (estimate), at most 150,000 | 16,562 in the synthesized netlist | signoff-1 | 8f0efc3 |
+| starting utilization | 54% | 53.99% | signoff-1 | 8f0efc3 |
 | placed setup WNS at SS | -62 ps or better | +148.0 ps on `clk` | place-5 | a290c5d |
-| setup WNS at SS after the clock tree | 0 ps or better | +48.6 ps on `clk`, +12.2 ps on the flow's `scan_en` bound, at global route with estimated parasitics | place-5 | a290c5d |
-| hold at FF | 0 ps or better, 5 ps uncertainty | +9.2 ps at global route, estimated parasitics | route-1 | a290c5d |
-| detailed-route violations | none | 0 | route-2 | a0a95d1 |
-| setup WNS at SS, routed | 0 ps or better | +46.2 ps on `clk`, +25.6 ps overall, flow's report on extracted parasitics | route-2 | a0a95d1 |
-| hold at the SRAM inputs at FF, 10 ps uncertainty (R7) | 0 ps or better | +8.2 ps, flow's report | route-2 | a0a95d1 |
-| clock-net transition | 100 ps | 71.4 ps at SS on the clock-tree database | `runs/checks.rst` | a290c5d |
-| SLVT share | at most 25% of cells | 1.9% on the global-route database | `runs/checks.rst` | a290c5d |
-| hold-buffer area | under 8% of cell area | 2.07% on the global-route database | `runs/checks.rst` | a290c5d |
-| static IR drop | at most 2% per rail | 1.39% on VDD, flow estimate on the placed design | place-1 | a640292 |
-| signed-off setup, hold, slew, DRC, LVS, IR | all met | not run | | |
+| setup slack at SS, func | 0 ps or better | +134.6 ps | signoff-1 | 8f0efc3 |
+| hold slack at FF, func and shift | 0 ps or better, 5 ps uncertainty | +3.0 ps | signoff-1 | 8f0efc3 |
+| hold at the SRAM inputs at FF, 10 ps uncertainty (R7) | 0 ps or better | 0 endpoints short; the worst endpoint short with 10 ps is not at an SRAM | signoff-1, B0 preview | 8f0efc3 |
+| register clock slew at TT | at most 60 ps | 54.2 ps | signoff-1 | 8f0efc3 |
+| clock-net transition, every corner and mode | at most 100 ps | 79.4 ps at SS | signoff-1, `make checks` | 8f0efc3 |
+| port register skew at SS | at most 62.5 ps | 18.9 ps | signoff-1 | 8f0efc3 |
+| SRAM clock lead at SS | about 60 ps | 52.5 to 58.4 ps | signoff-1, `make checks` | 8f0efc3 |
+| data-net transition | at most 250 ps | 193 ps at SS | signoff-1 | 8f0efc3 |
+| routing, DRC and LVS | no violation | 0 | signoff-1 | 8f0efc3 |
+| static IR drop | at most 2% per rail | 1.08% on VDD, 0.87% on VSS (SRAM power from the Liberty, an estimate) | signoff-1 | 8f0efc3 |
+| power on the bench workload at TT | none | 89.7 mW (SRAM power from the Liberty, an estimate) | signoff-1 | 8f0efc3 |
+| SLVT share | at most 25% of cells | 1.9% | signoff-1, `make checks` | 8f0efc3 |
+| hold-buffer area | under 8% of cell area | 2.40% | signoff-1, `make checks` | 8f0efc3 |
+| utilization, final | at most 70% | 62.29% | signoff-1, `make checks` | 8f0efc3 |
+| B0 preview: data nets over 160 ps at SS | a report; B0 sets 160 ps | 22 of 20,208, worst 193 ps | signoff-1, `make checks` | 8f0efc3 |
+| B0 preview: hold endpoints short of 10 ps of uncertainty | a report; B0 sets 10 ps | 1 at FF func (-2.0 ps), 0 at SS and in shift | signoff-1, `make checks` | 8f0efc3 |
 
 ## Building
 
