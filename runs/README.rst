@@ -127,5 +127,14 @@ Area is standard cells, taps and SRAMs as ``report_design_area`` gives it.
      - 0
      - as signoff-1
      - signoff-1.rst
+   * - signoff-2
+     - ``make signoff`` from a clean checkout: GDS, SIGNOFF PASS, own checks and floorplan check passed, views
+     - +134.6 (sign-off, func)
+     - 0.0
+     - +3.0 (sign-off, func and shift)
+     - 0
+     - 0
+     - 62.29% utilization, 2,936.5 of standard cells
+     - signoff-2.rst
 
 place-2 took over the fixes found in place-1 (gain-based buffering, no blockages at legalization, tie cells counted in the outline) and made no decision of its own.

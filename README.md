@@ -7,17 +7,17 @@ The block is one flat level, `whinchat_fbd`, in ASAP7 at 800 MHz (SS, 0.63 V, 10
 
 ![routed layout: cell and SRAM outlines with the wires of M2 to M4](runs/signoff-1.png)
 
-The block is not signed off yet.
-`make signoff` from a clean checkout (run signoff-1, commit 8f0efc3) reached GDS and the sign-off command's verdict in both modes at SS, TT and FF: 27 checks passed and the one open item was the run record, which can only be written from a routed database.
-`runs/signoff.csv` was then written with `signoff run --record` on that database, and the pending list is empty.
-The project's own checks passed 8 of 8 in that run; the floorplan check failed on the final database for a fault of its own, since fixed (`runs/signoff-1.rst`).
+The block is signed off.
+`make signoff` from a clean checkout (run signoff-2, commit 138e23a) reached GDS and gave `SIGNOFF PASS` in both modes at SS, TT and FF, and the project's own checks and the floorplan check passed on the final database.
+In the working checkout, where the locked limits are compared too, `signoff run` on a route of the same commit's flow gave `SIGNOFF PASS` with the lock passing (`runs/signoff-2.rst`).
+The first clean run, signoff-1, was open on the run record alone, and its floorplan check failed for a fault of the script's own, since fixed (`runs/signoff-1.rst`).
 
 The RTL is frozen as of commit 23d2a9a, the RTL of every routed run.
 From here an RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Sign-off figures are those of `signoff run` in run signoff-1, on the final database with extracted parasitics.
+Sign-off figures are those of `signoff run` in run signoff-1, on the final database with extracted parasitics; signoff-2 repeated every one of them.
 
 | target | limit | result | run | commit |
 |---|---|---|---|---|
