@@ -48,7 +48,7 @@ The last column names the testbench run (``+test=NAME``) or the flow run that sh
      - moderate
      - The early SRAM clock branch shrinks from about 60 ps at SS to 35 ps at FF, so the SRAM inputs have about -1 ps of hold slack at the 10 ps uncertainty of the revised guard band, and the later ECO would pad about 860 pins.
      - A0 repairs hold at the SRAM input pins at FF against 10 ps of uncertainty, and the write mask is tied high.
-     - A0 (signoff-1 and signoff-2): with 10 ps of hold uncertainty at FF no SRAM input is short in func or shift (B0 preview of ``make checks``), and the one endpoint short, -2.0 ps in func, is not at an SRAM. The final stage of signoff-2 reports +2.1 ps as the worst hold slack at an SRAM input. In the B0 ECO of signoff-3, 9 endpoints were under 3 ps of hold slack with 10 ps of uncertainty, 5 of them SRAM write address inputs at +2.1 to +2.9 ps, and they took 6 hold buffers, so B0 added 190 cells in all (184 for transition), against the 860 hold pads that the finding foresaw (:doc:`eco`)
+     - A0 (signoff-1 and signoff-2): with 10 ps of hold uncertainty at FF no SRAM input is short in func or shift (B0 preview of ``make checks``), and the one endpoint short, -2.0 ps in func, is not at an SRAM. The final stage of signoff-2 reports +2.1 ps as the worst hold slack at an SRAM input. In the B0 ECO of signoff-3, 9 endpoints were under 3 ps of hold slack with 10 ps of uncertainty, 5 of them SRAM write address inputs at +2.1 to +2.9 ps, and they took 6 hold buffers, so round 1 of B0 added 190 cells (184 for transition); with round 2, B0 added 198 cells in signoff-4, 7 of them for hold, against the 860 hold pads that the finding foresaw (:doc:`eco`)
    * - R8
      - minor
      - The third record ahead was to be forwarded, but no register held its entry after its write had landed.

@@ -86,11 +86,19 @@ Rounds
      - 8, 0, 0
      - 46, 12 of them on new cells
      - no data net over 160 ps (157.6 ps at worst, on the enable of a frozen clock gate), sign-off passed
+   * - 1 and 2
+     - signoff-4 (commit b3f6a09), both rounds in one clean ``make signoff``
+     - the changes of signoff-3's round 1, then those of eco-4
+     - 9 endpoints and 1 endpoint, 7 buffers
+     - 190 and 8, 0, 0
+     - 859 and 46 (1,286 rerouted in sign-off's count)
+     - no data net over 160 ps (157.6 ps at worst), sign-off and release passed
 
 Figures
 -------
 
-Sign-off figures of signoff-3 (round 1 only), from ``signoff run`` on A0 with the A0 configuration and on B0 with the B0 configuration, each on its final database with extracted parasitics.
+Sign-off figures of signoff-4 (both rounds), from ``signoff run`` on A0 with the A0 configuration and on B0 with the B0 configuration, each on its final database with extracted parasitics.
+The data-net transition is that of the own B0 preview in ``make checks``, which reads every data net at each corner and mode.
 
 .. list-table::
    :header-rows: 1
@@ -114,19 +122,31 @@ Sign-off figures of signoff-3 (round 1 only), from ``signoff run`` on A0 with th
    * - hold slack at FF, func and shift
      - 0 ps or better
      - +3.0 ps
-     - +2.7 ps
+     - +3.1 ps
    * - hold slack at TT, func and shift
      - 0 ps or better
      - +10.9 ps
-     - +10.7 ps
+     - +10.6 ps
    * - hold slack at SS, func and shift
      - 0 ps or better
      - +20.5 ps
      - +15.1 ps
-   * - data-net transition, every corner and mode
+   * - data-net transition at SS
      - 250 ps in A0, 160 ps in B0
-     - 197.8 ps at FF (met)
-     - 176.0 ps at FF on two pins of one net (missed)
+     - 193.0 ps (22 nets over 160 ps)
+     - 157.6 ps (none over 160 ps)
+   * - data-net transition at TT
+     - as above
+     - 191.9 ps (13 over 160 ps)
+     - 146.3 ps
+   * - data-net transition at FF
+     - as above
+     - 197.8 ps (16 over 160 ps)
+     - 149.0 ps
+   * - clock-net transition, every corner and mode
+     - at most 100 ps
+     - 79.4 ps at SS
+     - 80.1 ps at SS
    * - register clock slew at TT
      - at most 60 ps
      - 54.2 ps
@@ -138,22 +158,24 @@ Sign-off figures of signoff-3 (round 1 only), from ``signoff run`` on A0 with th
    * - standard cell area
      -
      - 2,936.5 um\ :sup:`2`
-     - 2,985.2 um\ :sup:`2`
+     - 2,987.2 um\ :sup:`2`
    * - utilization
      - at most 70%
      - 62.29%
-     - 62.77%
+     - 62.79%
 
-After the second round (eco-4, on signoff-3's round 1 database) sign-off gave +139.5 ps of setup at SS, hold slacks of +3.1, +10.6 and +15.1 ps at FF, TT and SS with 10 ps of uncertainty, 157.6 ps as the worst data-net transition (at SS), 55.0 ps of register clock slew at TT, 18.6 ps of port register skew and 62.79% utilization, with 198 cells added in the two rounds.
+The first round alone (signoff-3) had left two pins of ``net5668``'s split buffers at 176.0 ps and hold at +2.7 ps at FF.
 
-The merge loop and the SRAM paths kept their setup slack through round 1 (``reports/groups.rpt`` of the ECO):
+The merge loop and the SRAM paths kept their setup slack through both rounds (``reports/groups.rpt`` of each round, signoff-4):
 
 .. code-block:: text
 
-   eco A0: merge loop 221.0 ps, SRAM read 269.8 ps, SRAM address and write 298.5 ps
-   eco B0: merge loop 220.3 ps, SRAM read 271.9 ps, SRAM address and write 297.5 ps
+   eco start: merge loop 221.0 ps, SRAM read 269.8 ps, SRAM address and write 298.5 ps
+   eco end:   merge loop 220.3 ps, SRAM read 271.9 ps, SRAM address and write 297.5 ps   (round 1)
+   eco end:   merge loop 220.3 ps, SRAM read 272.9 ps, SRAM address and write 297.8 ps   (round 2)
 
 The transition buffers cost the merge loop 0.7 ps and the SRAM read paths nothing.
+The figures of round 1 below are from its ``reports/fixes.rpt``, and round 2's fixes are listed in run eco-4.
 In ``reports/fixes.rpt`` the largest cost of one fix was 98.8 ps, on ``net6985`` (split into four groups), whose worst path kept 467.3 ps of setup slack.
 The least slack left through a fixed net was 31.3 ps, on the ``scan_en`` net to the clock gates, which the ECO session times at the functional period and sign-off does not, and which the fix made 25 ps faster.
 The hold buffers cost at most 42.8 ps of setup, at ``u_row_table.m_set[0]``, which kept 726.9 ps.
@@ -161,7 +183,7 @@ The hold buffers cost at most 42.8 ps of setup, at ``u_row_table.m_set[0]``, whi
 Budget and equivalence
 ----------------------
 
-In signoff-3 the frozen check found 190 cells added (limit 592), none removed, resized or moved, and the clock tree, ports, pins, pin order, outline and logic unchanged; ``make check-eco`` found no cell moved and every SRAM and clock-tree cell unchanged.
-After the second round (eco-4) both found 198 cells added and nothing else changed, 1.00% of A0's instances against the 3% limit.
+In signoff-4 the frozen check found 198 cells added over both rounds (limit 592), none removed, resized or moved, and the clock tree, ports, pins, pin order, outline and logic unchanged; ``make check-eco`` found the same 198 cells (1.00% of A0's instances against the 3% limit), no cell moved and every SRAM and clock-tree cell unchanged.
+Round 1 alone (signoff-3) had added 190.
 ``equiv`` proved B0's final netlist equivalent to A0's final netlist (6 of 6 items), and ``rtl`` proved it against the RTL with ``scan_en`` at 0.
 ``make check-eco`` was seen to fail on a copy of a B0 database with one SRAM moved by 1 um and one cell by 3 um, with both faults named.

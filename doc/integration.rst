@@ -80,7 +80,10 @@ Hand-off views
 
 The block is handed off in two revisions.
 A0 is the routed result of the flow.
-B0 is A0 with the buffers and resized cells of an engineering change order, made on A0's routed database.
+B0 is A0 with the buffers of an engineering change order, made on A0's routed database (:doc:`eco`).
+In run signoff-4 the ECO added 198 buffers, 191 for data-net transition and 7 for hold, and resized or moved no cell.
+The outline, ports, pins, clock tree and SRAMs of the two revisions are the same.
+In that run the two abstract LEFs were identical, and the timing models had the same arcs, with their own values and pin capacitances and 50.6 um\ :sup:`2` more area in B0.
 Each revision is signed off with its own constraints, and its views go into a folder of their own.
 
 .. list-table::
@@ -143,8 +146,8 @@ The worst setup and hold slack of each session must be within 2 ps of the revisi
 The 2 ps allow for the choice of reference register and stay below the smallest hold slack that sign-off reported for A0 in run signoff-1 (3.0 ps at FF).
 A missing file, report figure or slack fails the check.
 
-In run signoff-3 the check passed on both revisions in all six sessions of each (three corners in two modes), with the largest difference 1.5 ps (setup at TT in B0), and each revision's check took under a minute.
-Note that B0 in that run is not signed off (it missed the 160 ps transition on two pins), and its views are those of that database.
+In run signoff-4 the check passed on both revisions in all six sessions of each (three corners in two modes), with the largest difference 1.5 ps (setup at TT in B0, func), and each revision's check took under a minute.
+The views of release 1.0 are those of that run, in which both revisions passed sign-off.
 
 Each timing model is written in a session with only its own corner's cells loaded, since with several corners loaded the fast model takes the slow clock-to-output, which hides hold misses at the top.
 The models are written from the functional view constraints without ``set_driving_cell``, so that the driving cell of the clock port is not counted into every arc.
