@@ -5,73 +5,66 @@ It takes one fail record per cycle from the memory BIST fabric on an AXI4-Stream
 On command it drains the tables as events of their own.
 The block is one flat level, `whinchat_fbd`, in ASAP7 at 800 MHz (SS, 0.63 V, 100 C) with twelve `fakeregfile_128x64` SRAMs.
 
-![routed layout of B0: cell and SRAM outlines with the wires of M2 to M4](runs/signoff-3.png)
+![routed layout of B0: cell and SRAM outlines with the wires of M2 to M4](runs/signoff-4.png)
 
 The block is delivered in two revisions.
 A0 is closed on the base figures of the specification and B0 is A0 after a hold and transition ECO made on A0's routed database, signed off with 10 ps of hold uncertainty and 160 ps of data transition.
-In run signoff-3, `make signoff` from a clean clone of commit efcda2b with the locked limits compared, A0 gave `SIGNOFF PASS` in both modes at SS, TT and FF and passed the project's own checks and the floorplan check, and `signoff run --release` passed on it.
-**B0 was not signed off in that run.**
-Its sign-off failed on the transition of two pins of one net (176.0 ps against 160 ps), and every other check passed, the frozen layout, the ECO budget and the equivalence with A0 among them (`runs/signoff-3.rst`).
-A second round of the same ECO script, which takes what is still over 150 ps once the first round is routed, is in the flow since that run.
-Made by hand on signoff-3's B0 database (run eco-4), it left no data net over 160 ps (157.6 ps at worst), and `signoff run` on the result failed only on the pending row of the earlier miss, under which nothing failed any more; with the row removed, `signoff run --release` gave `SIGNOFF PASS` (30 passed, the lock and the record among them), and the own checks passed.
-No clean `make signoff` has yet run both rounds, so B0 is signed off on that database alone and not from one clean run (`runs/eco-4.rst`).
+In run signoff-4, `make signoff` from a clean clone of commit b3f6a09 with the locked limits compared, both revisions gave `SIGNOFF PASS` in both modes at SS, TT and FF, and passed the project's own checks and the floorplan check; B0 also passed the ECO check, and the views of both read back with the sign-off slacks.
+`signoff run --release` then gave `SIGNOFF PASS` on both (`runs/signoff-4.rst`).
 
 The RTL is frozen as of commit 23d2a9a, the RTL of every routed run; B0 changes no RTL and no test.
 The outline is frozen too: the floorplan stage takes the core of 128.304 x 79.92 um that 54% starting utilization gave at RTL freeze.
 
 ## Targets and results
 
-Figures are those of `signoff run` and of the project's own checks in run signoff-3 (commit efcda2b), on each revision's final database with extracted parasitics, unless the row names another run.
+Figures are those of `signoff run` and of the project's own checks in run signoff-4 (commit b3f6a09), on each revision's final database with extracted parasitics.
 
-| target | limit | A0 | B0 | run |
-|---|---|---|---|---|
-| throughput | 1 record per cycle | 1.0 | 1.0 (same RTL and bench) | bench `+test=workload`, signoff-3 |
-| latency, equal for every record | at most 9 cycles | 7 in every run | 7 in every run | bench, signoff-3 |
-| mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 (19 of 20 without the gating testbench) | the same | signoff-3 |
-| RTL coverage | 90% of lines and branches | 100% and 100% | the same | signoff-3 |
-| gate-level runs | every run on both netlists | 22 of 22 items | 22 of 22 items | signoff-3 |
-| standard cells | planned 17,000, ceiling 34,000, synthesized at most 51,000 | 16,562 synthesized, 19,744 placed | 19,934 placed | signoff-3 |
-| die area | 11,060 to 11,180 um² | 11,172.2 um² | 11,172.2 um² (frozen) | signoff-3 |
-| starting utilization | 54% | 53.99% | as A0 | signoff-3, `make check-floorplan` |
-| setup slack at SS, func | 0 ps or better | +134.6 ps | +139.5 ps | signoff-3 |
-| hold slack at FF, func and shift | 0 ps or better | +3.0 ps at 5 ps uncertainty | +2.7 ps at 10 ps uncertainty; +3.1 ps after the second round | signoff-3; eco-4 |
-| data-net transition, every corner and mode | 250 ps (A0), 160 ps (B0) | 197.8 ps at FF | **176.0 ps at FF on two pins of one net: missed**; 157.6 ps at SS after the second ECO round | signoff-3; eco-4 |
-| clock-net transition, every corner and mode | at most 100 ps | 79.4 ps at SS | 83.1 ps at SS | signoff-3, `make checks` |
-| register clock slew at TT | at most 60 ps | 54.2 ps | 55.0 ps | signoff-3 |
-| port register skew at SS | at most 62.5 ps | 18.9 ps | 18.6 ps | signoff-3 |
-| SRAM clock lead at SS | about 60 ps | 52.5 to 58.4 ps | as A0 (tree frozen) | signoff-3, `make checks` |
-| routing, DRC and LVS | no violation | 0 | 0 | signoff-3 |
-| static IR drop | at most 2% per rail | 1.08% (SRAM power from the Liberty, an estimate) | 1.08% | signoff-3 |
-| power on the bench workload at TT | none | 89.7 mW (an estimate, as above) | 89.8 mW | signoff-3 |
-| SLVT share | at most 25% of cells | 1.9% | 1.8% | signoff-3, `make checks` |
-| hold-buffer area | under 8% of cell area | 2.40% | 2.38% | signoff-3, `make checks` |
-| utilization, final | at most 70% | 62.29% | 62.77% | signoff-3, `make checks` |
-| ECO cells added | at most 3% of A0's 19,756 instances (592) | | 190; 198 after the second round | signoff-3; eco-4 |
-| ECO cells resized or moved | at most 5% (987), none by more than 2 um | | 0 | signoff-3, `make check-eco` |
-| clock tree and SRAMs | frozen | | unchanged | signoff-3, `make check-eco` |
-| equivalence to A0's final netlist | proved | | 6 of 6 items | signoff-3 |
-| lock | the project's limits equal the locked ones | passed | passed | signoff-3 |
+| target | limit | A0 | B0 |
+|---|---|---|---|
+| throughput | 1 record per cycle | 1.0 (bench `+test=workload`) | 1.0 |
+| latency, equal for every record | at most 9 cycles | 7 in every run | 7 in every run |
+| mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 (19 of 20 without the gating testbench) | the same |
+| RTL coverage | 90% of lines and branches | 100% and 100% | the same |
+| gate-level runs | every run on both netlists | 22 of 22 items | 22 of 22 items |
+| standard cells | planned 17,000, ceiling 34,000, synthesized at most 51,000 | 16,562 synthesized, 19,744 placed | 19,942 placed |
+| die area | 11,060 to 11,180 um² | 11,172.2 um² | 11,172.2 um² (frozen) |
+| starting utilization | 54% | 53.99% (`make check-floorplan`) | as A0 |
+| setup slack at SS, func | 0 ps or better | +134.6 ps | +139.5 ps |
+| hold slack at FF, func and shift | 0 ps or better | +3.0 ps at 5 ps uncertainty | +3.1 ps at 10 ps uncertainty |
+| data-net transition, every corner and mode | 250 ps (A0), 160 ps (B0) | 197.8 ps at FF | 157.6 ps at SS |
+| clock-net transition, every corner and mode | at most 100 ps | 79.4 ps at SS (`make checks`) | 80.1 ps at SS |
+| register clock slew at TT | at most 60 ps | 54.2 ps | 55.0 ps |
+| port register skew at SS | at most 62.5 ps | 18.9 ps | 18.6 ps |
+| SRAM clock lead at SS | about 60 ps | 52.5 to 58.4 ps (`make checks`) | 52.5 to 58.1 ps (tree frozen) |
+| routing, DRC and LVS | no violation | 0 | 0 |
+| static IR drop | at most 2% per rail | 1.08% (SRAM power from the Liberty, an estimate) | 1.08% |
+| power on the bench workload at TT | none | 89.7 mW (an estimate, as above) | 89.8 mW |
+| SLVT share | at most 25% of cells | 1.9% (`make checks`) | 1.8% |
+| hold-buffer area | under 8% of cell area | 2.40% (`make checks`) | 2.38% |
+| utilization, final | at most 70% | 62.29% (`make checks`) | 62.79% |
+| ECO cells added | at most 3% of A0's 19,756 instances (592) | | 198 (190 in round 1, 8 in round 2) |
+| ECO cells resized or moved | at most 5% (987), none by more than 2 um | | 0 (`make check-eco`) |
+| clock tree and SRAMs | frozen | | unchanged (`make check-eco`) |
+| equivalence to A0's final netlist | proved | | 6 of 6 items |
+| lock | the project's limits equal the locked ones | passed | passed |
 
 ## Release 1.0
 
-Release 1.0 holds both revisions of `whinchat_fbd` as `make signoff` builds them: the RTL and testbench (unchanged since A0), the A0 flow and its sign-off configuration, the B0 constraints, the ECO stage in two rounds (one round up to commit efcda2b, on which signoff-3 ran), the B0 sign-off configuration, and the hand-off views of both (`doc/integration.rst`).
-A0 is signed off, and its release run passed.
-B0 missed the 160 ps transition on two pins in the clean run signoff-3 and passed after the second ECO round, made by hand on that run's database (eco-4), where `signoff run --release` gave `SIGNOFF PASS`.
-The B0 views of signoff-3 are those of the first round.
+Release 1.0 holds both revisions of `whinchat_fbd` as `make signoff` builds them from commit b3f6a09: the RTL and testbench (unchanged since A0), the A0 flow and its sign-off configuration, the B0 constraints, the ECO stage in two rounds, the B0 sign-off configuration, and the hand-off views of both (`doc/integration.rst`).
+Both revisions are signed off from the one clean run signoff-4.
 
-What was run for it: `make signoff` from a clean clone with the lock compared (signoff-3), `signoff run --release` on A0 in that clone, the second ECO round on signoff-3's B0 database with a whole sign-off run, a release run and the own checks on it (eco-4), and CI's function and placement checks on every landing.
+What was run for it: `make signoff` from a clean clone of commit b3f6a09 with the lock compared, which built both revisions and ran sign-off, the own checks, the floorplan check, the ECO check and the view check on them (signoff-4), `make release` in the same clone, and CI's function and placement checks on every landing.
 
 Open and known weak:
 
-- B0: signed off on the database of eco-4 alone. A clean `make signoff` with both ECO rounds has not been run, and the hand-off views of B0 are those of signoff-3's first round, which missed 160 ps on two pins.
 - Mutant 90 (a stage C clock-gate enable stuck at 1) changes nothing at the ports. The gating testbench, an extra bench that counts each gated clock's pulses against the reference model, catches it, but an extra bench does not count at a release, where the main bench catches 19 of 20 control mutants. The gating testbench judges 7 of the 11 runs, skips the first reset edge of each, and finds the gates by their instance names.
 - The bench has no delays and `cfg_clk` is exactly eight `clk` periods, so a `cfg_clk` phase matters only by the `clk` interval that its edges fall in; phases 10 ps after and 10 ps before a `clk` edge give the same vectors. The seed write at the switch edge is made once for each seed register, at one phase.
-- Hold at FF is thin in both revisions: +3.0 ps in A0 and +3.1 ps in B0 after the second round, each with its own uncertainty.
+- Hold at FF is thin in both revisions: +3.0 ps in A0 and +3.1 ps in B0, each with its own uncertainty.
+- B0's worst data net, `u_index.slot_enable` at 157.6 ps (SS), is 2.4 ps under the limit. Its only load is the enable of a frozen clock gate, so the ECO leaves it alone.
 - SRAM timing rests on a typical-only view with a 10% derate, and SRAM power and IR drop on the Liberty and the specification's 2.5 mW: both are estimates.
 - The own B0 preview and clock checks use a plain OpenSTA session, which in shift mode leaves the registers behind clock gates untimed; sign-off times them. The view constraints of shift hold the flip-flops' scan enable at 1 in place of the port for this reason.
-- The ECO's detailed routing visits the whole block in every pass, so a round takes 30 to 60 minutes however small it is.
+- The ECO's detailed routing visits the whole block in every pass, so a round takes 25 to 45 minutes however small it is (41 and 25 minutes in signoff-4).
 - The endpoint counts under the timing exceptions were measured at SS only.
-- The run record's B0 rows are those of eco-4, a database made by hand from signoff-3's.
 
 ## Building
 
