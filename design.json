@@ -38,7 +38,8 @@
       "+test=rst_clk",
       "+test=rst_cfg",
       "+test=rst_both",
-      "+test=mix"
+      "+test=mix",
+      "+test=drift"
     ]
   },
   "spec": "doc/interface.rst",

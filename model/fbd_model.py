@@ -3,8 +3,9 @@
 Both clocks are simulated by their edge times in ps.  The clk domain and the
 cfg_clk domain each see the other's flip-flops as they stand at the edge, so
 the phase of cfg_clk against clk decides which edge of one clock first sees
-an event of the other.  cfg_clk edge m rises at m * CFG_PS plus the offset in
-force at m, and an offset change only lengthens one cfg_clk cycle.
+an event of the other.  cfg_clk edge m rises at m cfg_clk periods (CFG_PS
+unless the run sets another) plus the offset in force at m, and an offset
+change only lengthens one cfg_clk cycle.
 Table effects are applied when a record or drain slot enters stage X, which is
 the order in which the forwarding network makes them visible.
 """
@@ -646,6 +647,8 @@ class FbdModel:
 
     def set_phase(self, m, phase_ps):
         """From cfg_clk edge m on, cfg_clk rises phase_ps after a clk edge."""
+        if self.cfg_ps % self.clk_ps:
+            raise ValueError("cfg_clk period %d ps drifts against clk and has no fixed phase" % self.cfg_ps)
         if phase_ps % self.clk_ps == 0 or not 0 < phase_ps < self.clk_ps:
             raise Ambiguity("cfg_clk phase %d ps puts its edges on clk edges" % phase_ps)
         if m == 0 and self.cfg_next == 0:
@@ -718,6 +721,9 @@ class FbdModel:
     # judging
     def clk_judge_from(self):
         return self.first_rst_low + 3
+
+    def gate_judge_from(self):
+        return self.first_rst_low + 2
 
     def cfg_judge_from(self):
         return self.first_cfg_rst_low + 3

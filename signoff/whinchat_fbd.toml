@@ -12,8 +12,8 @@ gds = "build/flow/final.gds"
 
 [[extra_bench]]
 top = "whinchat_fbd_gating_tb"
-files = ["tb/whinchat_fbd_tb.sv", "tests/whinchat_fbd_gating_tb.sv"]
-plusargs = ["+test=workload", "+test=forward", "+test=overflow", "+test=drain", "+test=rst_clk", "+test=rst_both", "+test=mix"]
+files = ["tb/whinchat_fbd_tb.sv", "tb/whinchat_fbd_gating_tb.sv"]
+plusargs = ["+test=workload", "+test=forward", "+test=overflow", "+test=classify", "+test=seeds", "+test=drain", "+test=regs", "+test=rst_clk", "+test=rst_cfg", "+test=rst_both", "+test=mix", "+test=drift"]
 
 [[mode]]
 name = "func"

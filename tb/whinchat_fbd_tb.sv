@@ -11,7 +11,8 @@ module whinchat_fbd_tb;
   localparam int REPORT = 8;
   localparam logic [31:0] MAGIC = 32'hfbd00002;
   localparam longint CLK_PERIOD_PS = 1250;
-  localparam longint CFG_PERIOD_PS = 10000;
+  localparam longint CFG_PERIOD_MIN_PS = 9900;
+  localparam longint CFG_PERIOD_MAX_PS = 10100;
   localparam int MAX_OFFSETS = (HEADER_WORDS - 16) / 2;
 
   localparam int M_IDLE = 0;
@@ -79,6 +80,7 @@ module whinchat_fbd_tb;
   int n_clk_stim, n_cfg_stim, n_exp, n_cxp, n_access;
   int window_first, window_last;
   int n_offsets;
+  longint cfg_period_ps;
 
   // checking
   int errors;
@@ -178,6 +180,7 @@ module whinchat_fbd_tb;
     window_last = hdr[10];
     n_access = hdr[11];
     n_offsets = hdr[14];
+    cfg_period_ps = hdr[13];
 
     if (hdr[0] !== MAGIC) begin
       $display("vectors of run %s missing or unreadable", test);
@@ -188,21 +191,23 @@ module whinchat_fbd_tb;
       $display("clk period %f ns does not match the vectors (%0d ps)", period_ns, hdr[12]);
       setup_errors = setup_errors + 1;
     end
-    if (hdr[13] !== 32'(CFG_PERIOD_PS) || n_offsets < 1 || n_offsets > MAX_OFFSETS || hdr[16] !== 32'd0) begin
+    if (cfg_period_ps < CFG_PERIOD_MIN_PS || cfg_period_ps > CFG_PERIOD_MAX_PS || n_offsets < 1
+        || n_offsets > MAX_OFFSETS || hdr[16] !== 32'd0) begin
       $display("cfg_clk period or offsets of the vectors not supported");
       setup_errors = setup_errors + 1;
     end else begin
-      // an offset only lengthens a cfg_clk cycle and never puts a cfg_clk edge on a clk edge
-      for (int i = 0; i < n_offsets; i++) begin
-        if (longint'(hdr[17 + 2 * i]) % CLK_PERIOD_PS == 0
-            || (i > 0 && (hdr[16 + 2 * i] <= hdr[14 + 2 * i] || hdr[17 + 2 * i] < hdr[15 + 2 * i]
-                          || longint'(hdr[17 + 2 * i] - hdr[15 + 2 * i]) >= CLK_PERIOD_PS))) begin
+      // an offset only lengthens a cfg_clk cycle, by less than a clk period
+      for (int i = 1; i < n_offsets; i++) begin
+        if (hdr[16 + 2 * i] <= hdr[14 + 2 * i] || hdr[17 + 2 * i] < hdr[15 + 2 * i]
+            || longint'(hdr[17 + 2 * i] - hdr[15 + 2 * i]) >= CLK_PERIOD_PS) begin
           $display("cfg_clk offset %0d of the vectors not supported", i);
           setup_errors = setup_errors + 1;
         end
       end
+      $display("cfg_clk period %0d ps", cfg_period_ps);
       for (int i = 0; i < n_offsets; i++)
-        $display("cfg_clk phase %0d ps from cfg_clk edge %0d", longint'(hdr[17 + 2 * i]) % CLK_PERIOD_PS,
+        $display("cfg_clk phase %0d ps from cfg_clk edge %0d",
+                 (longint'(hdr[16 + 2 * i]) * cfg_period_ps + longint'(hdr[17 + 2 * i])) % CLK_PERIOD_PS,
                  hdr[16 + 2 * i]);
     end
     if (n_clk_stim > CLK_LINES || n_cfg_stim > CFG_LINES || n_exp > EXP_LINES || n_cxp > CXP_LINES) begin
@@ -228,7 +233,7 @@ module whinchat_fbd_tb;
     end
   end
 
-  // cfg_clk edge m rises at m x 10 ns plus the offset in force at m
+  // cfg_clk edge m rises at m periods plus the offset in force at m
   initial begin
     longint now_ps, rise_ps, offset_ps;
     int next_offset;
@@ -242,10 +247,16 @@ module whinchat_fbd_tb;
         offset_ps = hdr[17 + 2 * next_offset];
         next_offset = next_offset + 1;
       end
-      rise_ps = m * CFG_PERIOD_PS + offset_ps;
+      rise_ps = m * cfg_period_ps + offset_ps;
+
+      // the model orders the edges of both clocks, so two edges at one time have no expected outcome
+      if (rise_ps % CLK_PERIOD_PS == 0) begin
+        if (errors < REPORT) $display("cfg_clk edge %0d on a clk edge at %0d ps", m, rise_ps);
+        errors = errors + 1;
+      end
       #(real'(rise_ps - now_ps) / 1000.0) cfg_clk = 1'b1;
-      #(real'(CFG_PERIOD_PS / 2) / 1000.0) cfg_clk = 1'b0;
-      now_ps = rise_ps + CFG_PERIOD_PS / 2;
+      #(real'(cfg_period_ps / 2) / 1000.0) cfg_clk = 1'b0;
+      now_ps = rise_ps + cfg_period_ps / 2;
     end
   end
 

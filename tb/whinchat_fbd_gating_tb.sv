@@ -81,7 +81,7 @@ module whinchat_fbd_gating_tb;
 
   always @(posedge u_bench.clk) edge_count = edge_count + 1;
 
-  // every gated clock compared at every clk edge once the first reset has acted
+  // every gated clock compared at every clk edge from the first one in reset, k + 2
   always @(negedge u_bench.clk) begin
     if (loaded && edge_count >= 1) begin
       while (gat_ptr < GAT_LINES && expect_line[gat_ptr][43:20] != NO_EDGE
@@ -89,7 +89,7 @@ module whinchat_fbd_gating_tb;
         expected = expect_line[gat_ptr][GATES-1:0];
         gat_ptr = gat_ptr + 1;
       end
-      if (edge_count >= int'(u_bench.judge_clk) && edge_count <= int'(u_bench.n_clk)) begin
+      if (edge_count >= int'(u_bench.judge_clk) - 1 && edge_count <= int'(u_bench.n_clk)) begin
         judged = judged + 1;
         for (int i = 0; i < GATES; i++) begin
           if (expected[i]) loads[i] = loads[i] + 1;
@@ -114,7 +114,7 @@ module whinchat_fbd_gating_tb;
       end
       $display("gate %s: %0d pulses, %0d expected", gate_name[i], pulses[i], loads[i]);
     end
-    if (judged == 0) begin
+    if (judged == 0 || gat_ptr == 0) begin
       $display("no clk edge judged for gating");
       errors = errors + 1;
     end
