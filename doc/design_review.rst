@@ -23,7 +23,7 @@ The last column names the testbench run (``+test=NAME``) or the flow run that sh
      - serious
      - With clock gates enabled by stage valid alone, the classify register keeps its way enable after an empty slot and rewrites its set every cycle, so a later record of that set reads during a write. In reset the gated registers keep their power-up values.
      - Valid bits and SRAM enables are on ungated flip-flops that clear when their stage is empty, and each gate is also enabled by the reset.
-     - ``forward``: write, one empty slot, a record of the same set four slots later; the four-state reset check of ``make checks`` (signoff-1, signoff-2)
+     - ``forward``: write, one empty slot, a record of the same set four slots later; the four-state reset check of ``make checks`` (signoff-1, signoff-2); the gating testbench, which compares every gated clock's pulses with the model in all twelve runs on the RTL from the first reset edge (bench-1)
    * - R3
      - serious
      - A table clear inside the synchronous reset never advances, since the reset holds its counter, and the first record after reset reads power-up contents.
@@ -43,7 +43,7 @@ The last column names the testbench run (``+test=NAME``) or the flow run that sh
      - moderate
      - A read acknowledge is crossing when a ``clk`` reset starts. If the reset cleared the read data, the master would complete with a word that is neither the value read nor the reset value.
      - The read holding register has no reset and loads only at an access, and the interface states the outcome.
-     - ``rst_clk``: ``rst_n`` in each cycle of a read crossing
+     - ``rst_clk``: ``rst_n`` in each cycle of a read crossing; ``drift``: ``rst_n`` in read and write crossings at ``cfg_clk`` phases across the ``clk`` period
    * - R7
      - moderate
      - The early SRAM clock branch shrinks from about 60 ps at SS to 35 ps at FF, so the SRAM inputs have about -1 ps of hold slack at the 10 ps uncertainty of the revised guard band, and the later ECO would pad about 860 pins.
@@ -93,8 +93,8 @@ The last column names the testbench run (``+test=NAME``) or the flow run that sh
      - moderate
      - A ``cfg_clk`` reset clears the address and data flip-flops while the ``clk`` side, whose synchronized request is still high, may perform the access with a mix of old and cleared bits.
      - The address, write enable and write data hold registers have no reset and load only when a request is accepted. Only the request is reset, and the minimum ``cfg_rst_n`` length is far above its crossing time.
-     - ``rst_cfg``: ``cfg_rst_n`` in each cycle of a write crossing
+     - ``rst_cfg``: ``cfg_rst_n`` in each cycle of a write crossing; ``drift``: the same at phases across the ``clk`` period
 
-*Bench vectors of whinchat_fbd* (sections *Runs* and *Gated clocks*) also lists seed writes at the switch edge in ``seeds``, the reset runs repeated at five ``cfg_clk`` phases, and a gating testbench for the clock-gate pulses of R2.
+*Bench vectors of whinchat_fbd* (sections *Runs* and *Gated clocks*) also lists seed writes at the switch edge in ``seeds`` and ``drift``, the reset runs repeated at five ``cfg_clk`` phases, the ``drift`` run whose ``cfg_clk`` phase walks through the whole ``clk`` period, and the gating testbench for the clock-gate pulses of R2.
 
 Cases that were worked through and found to hold: the forwarding window of three records, the SRAM read and write timing, the read path (about 830 to 890 ps of 1,250 ps), the merge loop (about 360 ps), the port budgets, the outline (about 155 x 97 um at 54%), the pin counts on each edge, and the hold-buffer area and SLVT share as planned.

@@ -199,5 +199,14 @@ Area is standard cells, taps and SRAMs as ``report_design_area`` gives it.
      - 0
      - 62.79% utilization, 2,987.2 of standard cells, 198 cells added
      - signoff-4.rst
+   * - bench-1
+     - testbench, coverage and mutants on the RTL: the gated-clock probe in the main bench fails the design check, so it stays in the gating testbench, now over all twelve runs; the drift run added
+     -
+     -
+     -
+     -
+     -
+     -
+     - bench-1.rst
 
 place-2 took over the fixes found in place-1 (gain-based buffering, no blockages at legalization, tie cells counted in the outline) and made no decision of its own.
