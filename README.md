@@ -9,23 +9,23 @@ The block is one flat level, `whinchat_fbd`, in ASAP7 at 800 MHz (SS, 0.63 V, 10
 
 The block is delivered in two revisions.
 A0 is closed on the base figures of the specification and B0 is A0 after a hold and transition ECO made on A0's routed database, signed off with 10 ps of hold uncertainty and 160 ps of data transition.
-In run signoff-4, `make signoff` from a clean clone of commit b3f6a09 with the locked limits compared, both revisions gave `SIGNOFF PASS` in both modes at SS, TT and FF, and passed the project's own checks and the floorplan check; B0 also passed the ECO check, and the views of both read back with the sign-off slacks.
-`signoff run --release` then gave `SIGNOFF PASS` on both (`runs/signoff-4.rst`).
+In run signoff-5, `make signoff` from a clean clone of commit c170e13 with the locked limits compared, both revisions gave `SIGNOFF PASS` in both modes at SS, TT and FF, and passed the project's own checks and the floorplan check; B0 also passed the ECO check, and the views of both read back with the sign-off slacks.
+`signoff run --release` then gave `SIGNOFF PASS` on both (`runs/signoff-5.rst`).
 
-The RTL is frozen as of commit 23d2a9a, the RTL of every routed run; B0 changes no RTL and no test.
+The RTL is frozen as of commit 23d2a9a, the RTL of every routed run; B0 changes no RTL and no test, and release 1.1 changed only the testbench, its vectors and the reference model.
 The outline is frozen too: the floorplan stage takes the core of 128.304 x 79.92 um that 54% starting utilization gave at RTL freeze.
 
 ## Targets and results
 
-Figures are those of `signoff run` and of the project's own checks in run signoff-4 (commit b3f6a09), on each revision's final database with extracted parasitics.
+Figures are those of `signoff run` and of the project's own checks in run signoff-5 (commit c170e13), on each revision's final database with extracted parasitics.
 
 | target | limit | A0 | B0 |
 |---|---|---|---|
 | throughput | 1 record per cycle | 1.0 (bench `+test=workload`) | 1.0 |
 | latency, equal for every record | at most 9 cycles | 7 in every run | 7 in every run |
-| mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 (19 of 20 without the gating testbench) | the same |
+| mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 (19 of 20 without the gating testbench, as at a release) | the same |
 | RTL coverage | 90% of lines and branches | 100% and 100% | the same |
-| gate-level runs | every run on both netlists | 22 of 22 items | 22 of 22 items |
+| gate-level runs | every run on both netlists | 24 of 24 items (12 runs) | 24 of 24 items |
 | standard cells | planned 17,000, ceiling 34,000, synthesized at most 51,000 | 16,562 synthesized, 19,744 placed | 19,942 placed |
 | die area | 11,060 to 11,180 um² | 11,172.2 um² | 11,172.2 um² (frozen) |
 | starting utilization | 54% | 53.99% (`make check-floorplan`) | as A0 |
@@ -48,23 +48,33 @@ Figures are those of `signoff run` and of the project's own checks in run signof
 | equivalence to A0's final netlist | proved | | 6 of 6 items |
 | lock | the project's limits equal the locked ones | passed | passed |
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 holds both revisions of `whinchat_fbd` as `make signoff` builds them from commit b3f6a09: the RTL and testbench (unchanged since A0), the A0 flow and its sign-off configuration, the B0 constraints, the ECO stage in two rounds, the B0 sign-off configuration, and the hand-off views of both (`doc/integration.rst`).
-Both revisions are signed off from the one clean run signoff-4.
+Release 1.1 holds both revisions as `make signoff` builds them from commit c170e13.
+It changes the testbench, its vectors and the reference model against release 1.0, and nothing that the layouts are built from.
+The new run `drift` has `cfg_clk` at 10,012 ps in place of 10 ns, so its edges walk through the whole `clk` period 18 times in 14,991 `clk` edges, with register accesses, seed writes at the switch edge and both resets spread over the walk (`tests/cases/README.rst`).
+The bench takes the `cfg_clk` period from the vectors of each run and fails a run in which a `cfg_clk` edge falls on a `clk` edge.
+The gating testbench moved to `tb/whinchat_fbd_gating_tb.sv`, replays all twelve runs, and compares the gated clocks from the first edge in reset.
 
-What was run for it: `make signoff` from a clean clone of commit b3f6a09 with the lock compared, which built both revisions and ran sign-off, the own checks, the floorplan check, the ECO check and the view check on them (signoff-4), `make release` in the same clone, and CI's function and placement checks on every landing.
+What was run for it: the bench, coverage and mutant checks on the RTL (bench-1), then `make signoff` from a clean clone of commit c170e13 with the lock compared, which rebuilt both revisions and ran sign-off, the own checks, the floorplan check, the ECO check and the view check on them (signoff-5), `make release` in the same clone, and CI's function and placement checks on every landing.
+Both revisions gave `SIGNOFF PASS` in signoff-5 and again at `--release`, and their GDS, netlists and figures equal those of release 1.0 (signoff-4): setup +134.6 and +139.5 ps at SS, hold +3.0 and +3.1 ps at FF, 198 cells added by the ECO.
+The `drift` run passed on the RTL and on both netlists of both revisions, from every start that the gate-level check uses.
+Mutant 90 still survives the main bench at a release (see below).
 
 Open and known weak:
 
-- Mutant 90 (a stage C clock-gate enable stuck at 1) changes nothing at the ports. The gating testbench, an extra bench that counts each gated clock's pulses against the reference model, catches it, but an extra bench does not count at a release, where the main bench catches 19 of 20 control mutants. The gating testbench judges 7 of the 11 runs, skips the first reset edge of each, and finds the gates by their instance names.
-- The bench has no delays and `cfg_clk` is exactly eight `clk` periods, so a `cfg_clk` phase matters only by the `clk` interval that its edges fall in; phases 10 ps after and 10 ps before a `clk` edge give the same vectors. The seed write at the switch edge is made once for each seed register, at one phase.
+- Mutant 90 (the stage C clock-gate enable of `u_row_table` stuck at 1) changes nothing at the ports, so the main bench can't catch it, and it survives at a release (19 of 20 control mutants caught). The gating testbench catches it, but it binds a probe to the clock-gate cells, and a bench that counts at a release may not reach inside the design: with the probe in the main bench the design check of `signoff run` fails (bench-1). The gated clocks are therefore compared on the RTL only, and neither at a release nor on the netlists, where the gate-level runs write every cell out as logic.
+- The bench has no delays, so a `cfg_clk` phase matters only by the `clk` interval that its edges fall in. The five fixed phases give the same outcome as any other phase in the same interval, and the `drift` run visits the phases on a 2 ps grid.
 - Hold at FF is thin in both revisions: +3.0 ps in A0 and +3.1 ps in B0, each with its own uncertainty.
 - B0's worst data net, `u_index.slot_enable` at 157.6 ps (SS), is 2.4 ps under the limit. Its only load is the enable of a frozen clock gate, so the ECO leaves it alone.
 - SRAM timing rests on a typical-only view with a 10% derate, and SRAM power and IR drop on the Liberty and the specification's 2.5 mW: both are estimates.
 - The own B0 preview and clock checks use a plain OpenSTA session, which in shift mode leaves the registers behind clock gates untimed; sign-off times them. The view constraints of shift hold the flip-flops' scan enable at 1 in place of the port for this reason.
-- The ECO's detailed routing visits the whole block in every pass, so a round takes 25 to 45 minutes however small it is (41 and 25 minutes in signoff-4).
+- The ECO's detailed routing visits the whole block in every pass, so a round takes 25 to 45 minutes however small it is (32 and 24 minutes of detailed routing in signoff-5).
 - The endpoint counts under the timing exceptions were measured at SS only.
+
+## Release 1.0
+
+Release 1.0 held both revisions as `make signoff` built them from commit b3f6a09, signed off from the one clean run signoff-4 with `make release` passed in the same clone (`runs/signoff-4.rst`).
 
 ## Building
 
