@@ -14,12 +14,15 @@ include Makefile.checks
 
 vectors:
 	$(PYTHON) model/gen_cases.py
+	$(PYTHON) model/gen_cases.py --clk-ps 1000 --latency 7 --out tests/cases/1000ps
 
+CASES_CHECK ?= build/cases_check
 check-vectors:
-	rm -rf build/cases_check
-	mkdir -p build/cases_check
-	$(PYTHON) model/gen_cases.py --out build/cases_check
-	diff -r -q --exclude=README.rst tests/cases build/cases_check
+	rm -rf $(CASES_CHECK)
+	mkdir -p $(CASES_CHECK)
+	$(PYTHON) model/gen_cases.py --out $(CASES_CHECK)
+	$(PYTHON) model/gen_cases.py --clk-ps 1000 --latency 7 --out $(CASES_CHECK)/1000ps
+	diff -r -q --exclude=README.rst tests/cases $(CASES_CHECK)
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench

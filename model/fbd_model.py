@@ -6,11 +6,15 @@ the phase of cfg_clk against clk decides which edge of one clock first sees
 an event of the other.  cfg_clk edge m rises at m cfg_clk periods (CFG_PS
 unless the run sets another) plus the offset in force at m, and an offset
 change only lengthens one cfg_clk cycle.
+The clk period and the latency are set per model.  A latency above 7 places
+its extra cycles as pass-through stages between stage F and stage O, which
+have no clock gate of their own.
 Table effects are applied when a record or drain slot enters stage X, which is
 the order in which the forwarding network makes them visible.
 """
 
 CLK_PS = 1250
+LATENCY = 7
 CFG_PS = 10000
 CFG_PHASE_PS = 625
 
@@ -39,6 +43,18 @@ RESET_MIN_EDGES = 4
 GATES = ("i0", "i1", "x_record", "x_slot", "x_ahead2", "x_ahead3",
          "row_m", "row_c", "row_w", "col_m", "col_c", "col_w", "clu_m", "clu_c", "clu_w",
          "format_m", "format_c", "format_f", "o")
+
+# instance names that a clock gate's path contains, for the gating testbench
+GATE_INSTANCES = {
+    "i0": ("u_i0_gate",), "i1": ("u_i1_gate",), "x_record": ("u_record_gate",),
+    "x_slot": ("u_slot_gate",), "x_ahead2": ("u_ahead2_gate",), "x_ahead3": ("u_ahead3_gate",),
+    "row_m": ("u_row_table", "u_m_gate"), "row_c": ("u_row_table", "u_c_gate"),
+    "row_w": ("u_row_table", "u_w_gate"), "col_m": ("u_col_table", "u_m_gate"),
+    "col_c": ("u_col_table", "u_c_gate"), "col_w": ("u_col_table", "u_w_gate"),
+    "clu_m": ("u_clu_table", "u_m_gate"), "clu_c": ("u_clu_table", "u_c_gate"),
+    "clu_w": ("u_clu_table", "u_w_gate"), "format_m": ("u_format", "u_m_gate"),
+    "format_c": ("u_format", "u_c_gate"), "format_f": ("u_format", "u_f_gate"), "o": ("u_o_gate",),
+}
 GATE_BIT = {name: i for i, name in enumerate(GATES)}
 ALL_GATES = (1 << len(GATES)) - 1
 TABLE_NAMES = ("row", "col", "clu")
@@ -207,8 +223,11 @@ class Access:
 
 
 class FbdModel:
-    def __init__(self):
-        self.clk_ps = CLK_PS
+    def __init__(self, clk_ps=CLK_PS, latency=LATENCY):
+        if latency < LATENCY:
+            raise ValueError("latency %d is below the %d stages of the model" % (latency, LATENCY))
+        self.clk_ps = clk_ps
+        self.latency = latency
         self.cfg_ps = CFG_PS
         self.cfg_offsets = [(0, CFG_PHASE_PS)]
 
@@ -271,7 +290,7 @@ class FbdModel:
 
     # clk domain reset
     def reset_clk_state(self):
-        self.pipe = [None] * 6
+        self.pipe = [None] * (self.latency - 1)
         self.out_valid = 0
         self.out_last = 0
         self.out_data = 0
@@ -373,7 +392,8 @@ class FbdModel:
 
     # gated clocks that pulse at an edge outside reset
     def gate_mask(self, beat, busy_before):
-        i0, i1, x, m, c, f = self.pipe
+        i0, i1, x, m, c = self.pipe[:5]
+        last = self.pipe[-1]
 
         def busy(slot, table=None):
             if isinstance(slot, Record):
@@ -407,7 +427,7 @@ class FbdModel:
             loads.add("format_c")
         if isinstance(c, Record) or (c is not None and c.entry is not None):
             loads.add("format_f")
-        if f is not None and f.event is not None:
+        if last is not None and last.event is not None:
             loads.add("o")
         return sum(1 << GATE_BIT[name] for name in loads)
 
@@ -465,7 +485,8 @@ class FbdModel:
         drain_busy_before = self.drain_busy
         thresh_before = self.thresh
         aggressor_before = self.aggressor
-        i0, i1, x, m, c, f = self.pipe
+        i0, i1, x, m, c = self.pipe[:5]
+        f = self.pipe[-1]
 
         # stage O
         increments = [0] * 5
@@ -529,7 +550,7 @@ class FbdModel:
                 beat.lost = True
             else:
                 new_i0 = beat
-        self.pipe = [new_i0, i0, new_x, x, m, c]
+        self.pipe = [new_i0, i0, new_x, x, m] + self.pipe[4:-1]
 
         # counters, then the write that wins over them
         for i in range(5):

@@ -226,5 +226,14 @@ Area is standard cells, taps and SRAMs as ``report_design_area`` gives it.
      - 0
      - 62.79% utilization, 2,987.2 of standard cells, 198 cells added
      - signoff-5.rst
+   * - bench-2
+     - testbench and reference model at any ``clk`` period: the period, the latency and the gate list come from the vectors, and a 1,000 ps set is added; all twelve runs pass on both sets, A0's vector files unchanged, mutants 30 of 30 and 20 of 20
+     -
+     -
+     -
+     -
+     -
+     -
+     - bench-2.rst
 
 place-2 took over the fixes found in place-1 (gain-based buffering, no blockages at legalization, tie cells counted in the outline) and made no decision of its own.

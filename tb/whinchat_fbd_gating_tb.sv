@@ -2,24 +2,36 @@
 
 module whinchat_fbd_gating_tb;
 
-  localparam int GATES = 19;
+  localparam int MAX_GATES = 60;
+  localparam int MAX_PARTS = 4;
+  localparam int MAX_PROBES = 256;
   localparam int GAT_LINES = 65536;
+  localparam int EDGE_BITS = 24;
   localparam int REPORT = 8;
-  localparam logic [23:0] NO_EDGE = 24'hffffff;
 
   // the port-level bench drives and checks the block
   whinchat_fbd_tb u_bench ();
 
-  string gate_name [0:GATES-1] = '{"i0", "i1", "x_record", "x_slot", "x_ahead2", "x_ahead3",
-                                   "row_m", "row_c", "row_w", "col_m", "col_c", "col_w",
-                                   "clu_m", "clu_c", "clu_w", "format_m", "format_c", "format_f", "o"};
+  // gate list of the vector set, in bit order
+  int gates = 0;
+  int field = 0;
+  string gate_name [0:MAX_GATES-1];
+  string gate_part [0:MAX_GATES-1][0:MAX_PARTS-1];
+  int gate_parts [0:MAX_GATES-1];
 
-  logic [43:0] expect_line [0:GAT_LINES-1];
-  logic [GATES-1:0] seen = '0;
-  logic [GATES-1:0] expected = '0;
-  int found [0:GATES-1] = '{default: 0};
-  int pulses [0:GATES-1] = '{default: 0};
-  int loads [0:GATES-1] = '{default: 0};
+  // probes, one per clock-gate cell, mapped to a gate once the list is read
+  int probes = 0;
+  string probe_path [0:MAX_PROBES-1];
+  int probe_gate [0:MAX_PROBES-1];
+  logic probe_seen [0:MAX_PROBES-1];
+  logic mapped = 1'b0;
+
+  logic [MAX_GATES+EDGE_BITS+3:0] expect_line [0:GAT_LINES-1];
+  logic [MAX_GATES-1:0] seen = '0;
+  logic [MAX_GATES-1:0] expected = '0;
+  int found [0:MAX_GATES-1] = '{default: 0};
+  int pulses [0:MAX_GATES-1] = '{default: 0};
+  int loads [0:MAX_GATES-1] = '{default: 0};
   int gat_ptr = 0;
   int edge_count = 0;
   int judged = 0;
@@ -33,65 +45,141 @@ module whinchat_fbd_gating_tb;
     return 1'b0;
   endfunction
 
-  function automatic int gate_index(input string path);
-    string scope;
-    string stage;
-    if (contains(path, "u_row_table")) scope = "row_";
-    else if (contains(path, "u_col_table")) scope = "col_";
-    else if (contains(path, "u_clu_table")) scope = "clu_";
-    else if (contains(path, "u_format")) scope = "format_";
-    else scope = "";
-    if (contains(path, "u_i0_gate")) stage = "i0";
-    else if (contains(path, "u_i1_gate")) stage = "i1";
-    else if (contains(path, "u_record_gate")) stage = "x_record";
-    else if (contains(path, "u_slot_gate")) stage = "x_slot";
-    else if (contains(path, "u_ahead2_gate")) stage = "x_ahead2";
-    else if (contains(path, "u_ahead3_gate")) stage = "x_ahead3";
-    else if (contains(path, "u_m_gate")) stage = {scope, "m"};
-    else if (contains(path, "u_c_gate")) stage = {scope, "c"};
-    else if (contains(path, "u_w_gate")) stage = {scope, "w"};
-    else if (contains(path, "u_f_gate")) stage = {scope, "f"};
-    else if (contains(path, "u_o_gate")) stage = "o";
-    else stage = "";
-    for (int i = 0; i < GATES; i++)
-      if (gate_name[i] == stage) begin
-        found[i] = found[i] + 1;
-        return i;
-      end
-    $display("gated clock %s not known", path);
-    errors = errors + 1;
-    return -1;
+  function automatic int register_probe(input string path);
+    if (probes >= MAX_PROBES) begin
+      $display("more than %0d clock-gate cells", MAX_PROBES);
+      errors = errors + 1;
+      return -1;
+    end
+    probe_path[probes] = path;
+    probe_gate[probes] = -1;
+    probe_seen[probes] = 1'b0;
+    probes = probes + 1;
+    return probes - 1;
   endfunction
 
   function automatic void pulse(input int index);
-    if (index >= 0) seen[index] = 1'b1;
+    if (index >= 0) probe_seen[index] = 1'b1;
   endfunction
+
+  // a gate matches a probe when each instance name of its line is in the probe's path
+  function automatic void map_probes();
+    for (int p = 0; p < probes; p++) begin
+      int hits;
+      hits = 0;
+      for (int g = 0; g < gates; g++) begin
+        bit hit;
+        hit = 1'b1;
+        for (int k = 0; k < gate_parts[g]; k++)
+          if (!contains(probe_path[p], gate_part[g][k])) hit = 1'b0;
+        if (hit) begin
+          hits = hits + 1;
+          probe_gate[p] = g;
+        end
+      end
+      if (hits == 0) begin
+        $display("gated clock %s not known", probe_path[p]);
+        errors = errors + 1;
+      end else if (hits > 1) begin
+        $display("gated clock %s matches %0d gates of the list", probe_path[p], hits);
+        errors = errors + 1;
+        probe_gate[p] = -1;
+      end else found[probe_gate[p]] = found[probe_gate[p]] + 1;
+    end
+    mapped = 1'b1;
+  endfunction
+
+  // gates.txt holds one gate a line: its name, then the instance names that its path contains
+  task automatic read_gates(input string path);
+    int fd;
+    string line;
+    string word [0:MAX_PARTS];
+    int count;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      $display("gate list %s missing or unreadable", path);
+      errors = errors + 1;
+      return;
+    end
+    while ($fgets(line, fd) != 0) begin
+      if (line.len() < 2 || line.substr(0, 1) == "//") continue;
+      foreach (word[i]) word[i] = "";
+      count = 0;
+      for (int i = 0; i < line.len(); i++) begin
+        byte c;
+        c = line[i];
+        if (c == " " || c == "\t" || c == "\n" || c == "\r") begin
+          if (count <= MAX_PARTS && word[count] != "") count = count + 1;
+        end else if (count <= MAX_PARTS) word[count] = {word[count], c};
+        else count = MAX_PARTS + 2;
+      end
+      if (count <= MAX_PARTS && word[count] != "") count = count + 1;
+      if (count < 2 || count > MAX_PARTS + 1 || gates >= MAX_GATES) begin
+        $display("gate list %s: line %0d not read: %s", path, gates + 1, line);
+        errors = errors + 1;
+        continue;
+      end
+      gate_name[gates] = word[0];
+      gate_parts[gates] = count - 1;
+      for (int k = 0; k < count - 1; k++) gate_part[gates][k] = word[k + 1];
+      gates = gates + 1;
+    end
+    $fclose(fd);
+  endtask
 
   initial begin
     string test;
+    string vectors;
     for (int i = 0; i < GAT_LINES; i++) expect_line[i] = '1;
     if (!$value$plusargs("test=%s", test)) test = "none";
-    $readmemh({"tests/cases/", test, ".gat.hex"}, expect_line);
-    if (expect_line[0][43:20] == NO_EDGE) begin
+    if (!$value$plusargs("vectors=%s", vectors)) vectors = "tests/cases";
+    read_gates({vectors, "/gates.txt"});
+    if (gates == 0) begin
+      $display("no gate in the gate list of %s", vectors);
+      errors = errors + 1;
+    end
+
+    // the gate field is rounded up to whole hex digits with one bit spare, edge above it
+    field = 4 * ((gates + 4) / 4);
+    $readmemh({vectors, "/", test, ".gat.hex"}, expect_line);
+    if (&expect_line[0]) begin
       $display("gating vectors of run %s missing or unreadable", test);
       errors = errors + 1;
     end
+    if (!(&expect_line[GAT_LINES-1])) begin
+      $display("gating vectors of run %s larger than the bench array", test);
+      errors = errors + 1;
+    end
+    $display("gating: %0d gates from %s", gates, vectors);
     loaded = 1'b1;
   end
+
+  function automatic int line_edge(input int index);
+    return int'((expect_line[index] >> field) & ((1 << EDGE_BITS) - 1));
+  endfunction
+
+  function automatic logic [MAX_GATES-1:0] line_gates(input int index);
+    logic [MAX_GATES+EDGE_BITS+3:0] mask;
+    mask = '1;
+    return MAX_GATES'(expect_line[index] & ~(mask << field));
+  endfunction
 
   always @(posedge u_bench.clk) edge_count = edge_count + 1;
 
   // every gated clock compared at every clk edge from the first one in reset, k + 2
   always @(negedge u_bench.clk) begin
+    if (loaded && !mapped && edge_count >= 1) map_probes();
+    seen = '0;
+    for (int p = 0; p < probes; p++)
+      if (probe_seen[p] && probe_gate[p] >= 0) seen[probe_gate[p]] = 1'b1;
     if (loaded && edge_count >= 1) begin
-      while (gat_ptr < GAT_LINES && expect_line[gat_ptr][43:20] != NO_EDGE
-             && int'(expect_line[gat_ptr][43:20]) <= edge_count) begin
-        expected = expect_line[gat_ptr][GATES-1:0];
+      while (gat_ptr < GAT_LINES && !(&expect_line[gat_ptr]) && line_edge(gat_ptr) <= edge_count) begin
+        expected = line_gates(gat_ptr);
         gat_ptr = gat_ptr + 1;
       end
       if (edge_count >= int'(u_bench.judge_clk) - 1 && edge_count <= int'(u_bench.n_clk)) begin
         judged = judged + 1;
-        for (int i = 0; i < GATES; i++) begin
+        for (int i = 0; i < gates; i++) begin
           if (expected[i]) loads[i] = loads[i] + 1;
           if (seen[i]) pulses[i] = pulses[i] + 1;
           if (seen[i] !== expected[i]) begin
@@ -103,11 +191,11 @@ module whinchat_fbd_gating_tb;
         end
       end
     end
-    seen = '0;
+    for (int p = 0; p < probes; p++) probe_seen[p] = 1'b0;
   end
 
   final begin
-    for (int i = 0; i < GATES; i++) begin
+    for (int i = 0; i < gates; i++) begin
       if (found[i] != 1) begin
         $display("gated clock %s found %0d times", gate_name[i], found[i]);
         errors = errors + 1;
@@ -131,7 +219,7 @@ module fbd_gate_probe (
 
   int index;
 
-  initial index = whinchat_fbd_gating_tb.gate_index($sformatf("%m"));
+  initial index = whinchat_fbd_gating_tb.register_probe($sformatf("%m"));
 
   always @(posedge gclk) whinchat_fbd_gating_tb.pulse(index);
 

@@ -10,7 +10,6 @@ module whinchat_fbd_tb;
   localparam int QUEUE = 16384;
   localparam int REPORT = 8;
   localparam logic [31:0] MAGIC = 32'hfbd00002;
-  localparam longint CLK_PERIOD_PS = 1250;
   localparam longint CFG_PERIOD_MIN_PS = 9900;
   localparam longint CFG_PERIOD_MAX_PS = 10100;
   localparam int MAX_OFFSETS = (HEADER_WORDS - 16) / 2;
@@ -70,8 +69,12 @@ module whinchat_fbd_tb;
   logic [59:0] exp_cfg [0:CXP_LINES-1];
 
   string test;
+  string vectors;
+  string files [0:4] = '{"hdr", "clk", "cfg", "exp", "cxp"};
+  int missing = 0;
   real period_ns;
   real half_ns;
+  longint clk_period_ps;
   logic started = 1'b0;
   logic clk_done = 1'b0;
   logic cfg_done = 1'b0;
@@ -114,6 +117,48 @@ module whinchat_fbd_tb;
     wide = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
     return wide[175:0];
   endfunction
+
+  // header of the vectors
+  task automatic check_header();
+    real ratio;
+    if (clk_period_ps < 2 || clk_period_ps > cfg_period_ps / 2) begin
+      $display("clk period of the vectors (%0d ps) not supported", clk_period_ps);
+      setup_errors = setup_errors + 1;
+      clk_period_ps = 1;
+    end
+
+    // the vectors fix the clk period, and +period_ns must agree with it
+    $display("clk period %0d ps from %s, +period_ns=%f", clk_period_ps, vectors, period_ns);
+    ratio = period_ns * 1000.0 / real'(clk_period_ps);
+    if (period_ns > 0.0 && (ratio < 0.99 || ratio > 1.01)) begin
+      $display("+period_ns=%f differs from the clk period of the vectors (%0d ps) by more than 1%%",
+               period_ns, clk_period_ps);
+      setup_errors = setup_errors + 1;
+    end
+    if (cfg_period_ps < CFG_PERIOD_MIN_PS || cfg_period_ps > CFG_PERIOD_MAX_PS || n_offsets < 1
+        || n_offsets > MAX_OFFSETS || hdr[16] !== 32'd0) begin
+      $display("cfg_clk period or offsets of the vectors not supported");
+      setup_errors = setup_errors + 1;
+    end else begin
+      // an offset only lengthens a cfg_clk cycle, by less than a clk period
+      for (int i = 1; i < n_offsets; i++) begin
+        if (hdr[16 + 2 * i] <= hdr[14 + 2 * i] || hdr[17 + 2 * i] < hdr[15 + 2 * i]
+            || longint'(hdr[17 + 2 * i] - hdr[15 + 2 * i]) >= clk_period_ps) begin
+          $display("cfg_clk offset %0d of the vectors not supported", i);
+          setup_errors = setup_errors + 1;
+        end
+      end
+      $display("cfg_clk period %0d ps", cfg_period_ps);
+      for (int i = 0; i < n_offsets; i++)
+        $display("cfg_clk phase %0d ps from cfg_clk edge %0d",
+                 (longint'(hdr[16 + 2 * i]) * cfg_period_ps + longint'(hdr[17 + 2 * i])) % clk_period_ps,
+                 hdr[16 + 2 * i]);
+    end
+    if (n_clk_stim > CLK_LINES || n_cfg_stim > CFG_LINES || n_exp > EXP_LINES || n_cxp > CXP_LINES) begin
+      $display("vector files larger than the bench arrays");
+      setup_errors = setup_errors + 1;
+    end
+  endtask
 
   // setup
   initial begin
@@ -159,14 +204,29 @@ module whinchat_fbd_tb;
       setup_errors = setup_errors + 1;
       test = "none";
     end
-    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.25;
-    half_ns = period_ns / 2.0;
+    if (!$value$plusargs("vectors=%s", vectors)) vectors = "tests/cases";
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      $display("no +period_ns given");
+      setup_errors = setup_errors + 1;
+      period_ns = 0.0;
+    end
 
-    $readmemh({"tests/cases/", test, ".hdr.hex"}, hdr);
-    $readmemh({"tests/cases/", test, ".clk.hex"}, clk_stim);
-    $readmemh({"tests/cases/", test, ".cfg.hex"}, cfg_stim);
-    $readmemh({"tests/cases/", test, ".exp.hex"}, exp_clk);
-    $readmemh({"tests/cases/", test, ".cxp.hex"}, exp_cfg);
+    // $readmemh of a missing file only warns, so every file is opened first
+    foreach (files[i]) begin
+      int fd;
+      fd = $fopen({vectors, "/", test, ".", files[i], ".hex"}, "r");
+      if (fd == 0) begin
+        $display("vector set %s: %s.%s.hex missing or unreadable", vectors, test, files[i]);
+        missing = missing + 1;
+      end else $fclose(fd);
+    end
+    if (missing == 0) begin
+      $readmemh({vectors, "/", test, ".hdr.hex"}, hdr);
+      $readmemh({vectors, "/", test, ".clk.hex"}, clk_stim);
+      $readmemh({vectors, "/", test, ".cfg.hex"}, cfg_stim);
+      $readmemh({vectors, "/", test, ".exp.hex"}, exp_clk);
+      $readmemh({vectors, "/", test, ".cxp.hex"}, exp_cfg);
+    end
 
     n_clk = hdr[1];
     n_cfg = hdr[2];
@@ -181,55 +241,32 @@ module whinchat_fbd_tb;
     n_access = hdr[11];
     n_offsets = hdr[14];
     cfg_period_ps = hdr[13];
+    clk_period_ps = hdr[12];
+    half_ns = real'(clk_period_ps) / 2000.0;
 
     if (hdr[0] !== MAGIC) begin
-      $display("vectors of run %s missing or unreadable", test);
+      if (missing == 0) $display("vectors of run %s in %s not readable", test, vectors);
       setup_errors = setup_errors + 1;
-    end
-    // the vectors fix both clock phases, so another clk period cannot be checked
-    if (hdr[12] !== 32'd1250 || period_ns < 1.24375 || period_ns > 1.25625) begin
-      $display("clk period %f ns does not match the vectors (%0d ps)", period_ns, hdr[12]);
-      setup_errors = setup_errors + 1;
-    end
-    if (cfg_period_ps < CFG_PERIOD_MIN_PS || cfg_period_ps > CFG_PERIOD_MAX_PS || n_offsets < 1
-        || n_offsets > MAX_OFFSETS || hdr[16] !== 32'd0) begin
-      $display("cfg_clk period or offsets of the vectors not supported");
-      setup_errors = setup_errors + 1;
-    end else begin
-      // an offset only lengthens a cfg_clk cycle, by less than a clk period
-      for (int i = 1; i < n_offsets; i++) begin
-        if (hdr[16 + 2 * i] <= hdr[14 + 2 * i] || hdr[17 + 2 * i] < hdr[15 + 2 * i]
-            || longint'(hdr[17 + 2 * i] - hdr[15 + 2 * i]) >= CLK_PERIOD_PS) begin
-          $display("cfg_clk offset %0d of the vectors not supported", i);
-          setup_errors = setup_errors + 1;
-        end
-      end
-      $display("cfg_clk period %0d ps", cfg_period_ps);
-      for (int i = 0; i < n_offsets; i++)
-        $display("cfg_clk phase %0d ps from cfg_clk edge %0d",
-                 (longint'(hdr[16 + 2 * i]) * cfg_period_ps + longint'(hdr[17 + 2 * i])) % CLK_PERIOD_PS,
-                 hdr[16 + 2 * i]);
-    end
-    if (n_clk_stim > CLK_LINES || n_cfg_stim > CFG_LINES || n_exp > EXP_LINES || n_cxp > CXP_LINES) begin
-      $display("vector files larger than the bench arrays");
-      setup_errors = setup_errors + 1;
-    end
+    end else check_header();
     if (setup_errors != 0) begin
       $display("BENCH FAIL");
       $finish;
+    end else begin
+      next_access();
+      started = 1'b1;
     end
-    next_access();
-    started = 1'b1;
   end
 
-  // clocks
+  // clk edge n rises at n periods, with times kept in ps so that an odd period does not accumulate rounding
   initial begin
+    longint now_ps;
     clk = 1'b0;
     wait (started);
-    #(half_ns);
-    forever begin
-      #(half_ns) clk = 1'b1;
-      #(half_ns) clk = 1'b0;
+    now_ps = 0;
+    for (longint n = 1; ; n++) begin
+      #(real'(n * clk_period_ps - now_ps) / 1000.0) clk = 1'b1;
+      #(real'(clk_period_ps / 2) / 1000.0) clk = 1'b0;
+      now_ps = n * clk_period_ps + clk_period_ps / 2;
     end
   end
 
@@ -250,7 +287,7 @@ module whinchat_fbd_tb;
       rise_ps = m * cfg_period_ps + offset_ps;
 
       // the model orders the edges of both clocks, so two edges at one time have no expected outcome
-      if (rise_ps % CLK_PERIOD_PS == 0) begin
+      if (rise_ps % clk_period_ps == 0) begin
         if (errors < REPORT) $display("cfg_clk edge %0d on a clk edge at %0d ps", m, rise_ps);
         errors = errors + 1;
       end
@@ -491,7 +528,7 @@ module whinchat_fbd_tb;
   // watchdog
   initial begin
     wait (started);
-    #((n_clk + 2000) * period_ns);
+    #(real'(n_clk + 2000) * real'(clk_period_ps) / 1000.0);
     $display("watchdog: run %s did not end", test);
     $display("BENCH FAIL");
     $finish;
