@@ -1,10 +1,11 @@
 SHELL := /bin/bash
 CONFIG := signoff/whinchat_fbd.toml
 CONFIG_B0 := signoff/whinchat_fbd_b0.toml
+CONFIG_1GHZ := signoff/whinchat_fbd_1ghz.toml
 PYTHON ?= python3
 SIGNOFF_CORES ?= 8
 
-.PHONY: all vectors check-vectors bench mutants coverage ci ci-function ci-flow signoff signoff-command \
+.PHONY: all vectors check-vectors bench bench-1ghz mutants coverage ci ci-function ci-flow signoff signoff-command \
 	signoff-command-b0 signoff-a0 signoff-b0 release clean
 
 all: place
@@ -27,6 +28,10 @@ check-vectors:
 bench:
 	signoff run $(CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench
 
+# the 1 GHz grade's bench, on the present RTL with the 1,000 ps vector set
+bench-1ghz:
+	signoff run $(CONFIG_1GHZ) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench_1ghz
+
 mutants:
 	signoff run $(CONFIG) --only mutants -j $(SIGNOFF_CORES) --out build/signoff/mutants
 
@@ -35,6 +40,7 @@ coverage:
 
 ci-function: check-vectors
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/ci_function
+	signoff run $(CONFIG_1GHZ) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci_bench_1ghz
 
 ci-flow: place check-floorplan early
 
@@ -99,4 +105,4 @@ release:
 	exit $$status
 
 clean:
-	rm -rf build/signoff build/flow build/eco build/orfs build/cases_check build/checks build/views
+	rm -rf build/signoff build/flow build/eco build/orfs build/cases_check build/checks build/views build/1ghz

@@ -235,5 +235,14 @@ Area is standard cells, taps and SRAMs as ``report_design_area`` gives it.
      -
      -
      - bench-2.rst
+   * - 1ghz-trial-1
+     - 1 GHz grade: synthesis to detailed placement of the present RTL at 1,000 ps on A0's floorplan with the grade's constraints; ideal clocks, hold not yet repaired; stage X, the reset tree and the counters within 6 ps of the period, the merge loop and the SRAM read about 50 ps
+     - +1.4 (ideal clocks)
+     - 0.0
+     - -4.3 (FF, ideal clocks, 10 ps uncertainty, not repaired)
+     - 0
+     -
+     - 60.47% utilization, 18,195 cells, 1.5% SLVT
+     - 1ghz-trial-1.rst
 
 place-2 took over the fixes found in place-1 (gain-based buffering, no blockages at legalization, tie cells counted in the outline) and made no decision of its own.

@@ -7,9 +7,15 @@ estimate_parasitics -placement
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
+# SRAM power in mW, that of 800 MHz unless the build sets another
+set sram_power 2.5
+if { [info exists ::env(SRAM_POWER_MW)] } {
+  set sram_power $::env(SRAM_POWER_MW)
+}
+
 foreach inst [[ord::get_db_block] getInsts] {
   if { [[$inst getMaster] getName] == "fakeregfile_128x64" } {
-    set_pdnsim_inst_power -inst [$inst getName] -power 2.5e-3 -corner ss
+    set_pdnsim_inst_power -inst [$inst getName] -power [expr {$sram_power * 1e-3}] -corner ss
   }
 }
 

@@ -71,13 +71,19 @@ proc connect_supplies { args } {
   }
 }
 
+# slew margin of repair in percent, 40 unless the build sets another
+set ::repair_slew_margin 40
+if { [info exists ::env(REPAIR_SLEW_MARGIN)] } {
+  set ::repair_slew_margin $::env(REPAIR_SLEW_MARGIN)
+}
+
 # repair after the tree, at SS and FF with both corners loaded
-# data nets are held to 150 ps, under the 160 ps that the next sign-off revision sets,
+# A0's data nets are held to 150 ps, under the 160 ps that the next sign-off revision sets,
 # and the SRAM inputs to the 10 ps of hold uncertainty that it sets there
 proc repair_clocked {} {
   set srams [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64" *]
   set_clock_uncertainty -hold 10 [get_pins -of_objects $srams -filter "lib_pin_name =~ *clk"]
-  repair_design -slew_margin 40 -verbose
+  repair_design -slew_margin $::repair_slew_margin -verbose
   repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
   repair_timing -hold -hold_margin 10 -verbose
 }

@@ -9,8 +9,8 @@ remove_buffers
 buffer_ports
 
 # repair at SS and FF, with both corners loaded
-# data nets are held to 150 ps, under the 160 ps that the next sign-off revision sets
-repair_design -buffer_gain 4.0 -slew_margin 40 -verbose
+# A0's data nets are held to 150 ps, under the 160 ps that the next sign-off revision sets
+repair_design -buffer_gain 4.0 -slew_margin $::repair_slew_margin -verbose
 repair_timing -setup -repair_tns 100 -verbose
 
 estimate_parasitics -placement

@@ -1,0 +1,65 @@
+include = "signoff/whinchat_fbd_1ghz.limits.toml"
+design = "design_1ghz.json"
+patience = 3
+
+[vars]
+stage = "final"
+
+[files]
+synth = "build/1ghz/flow/synth.v"
+odb = "build/1ghz/flow/$stage.odb"
+gds = "build/1ghz/flow/final.gds"
+
+[[extra_bench]]
+top = "whinchat_fbd_gating_tb"
+files = ["tb/whinchat_fbd_tb.sv", "tb/whinchat_fbd_gating_tb.sv"]
+plusargs = ["+test=workload +vectors=tests/cases/1000ps", "+test=forward +vectors=tests/cases/1000ps", "+test=overflow +vectors=tests/cases/1000ps", "+test=classify +vectors=tests/cases/1000ps", "+test=seeds +vectors=tests/cases/1000ps", "+test=drain +vectors=tests/cases/1000ps", "+test=regs +vectors=tests/cases/1000ps", "+test=rst_clk +vectors=tests/cases/1000ps", "+test=rst_cfg +vectors=tests/cases/1000ps", "+test=rst_both +vectors=tests/cases/1000ps", "+test=mix +vectors=tests/cases/1000ps", "+test=drift +vectors=tests/cases/1000ps"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/whinchat_fbd_1ghz_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/whinchat_fbd_1ghz_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and the chains stitched after placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset inputs, each into the two-flop reset synchronizer of its own clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port.xreq"]
+reason = "register port request into a two-flop synchronizer on clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port.addr_hold", "u_cfg_port.we_hold", "u_cfg_port.wdata_hold"]
+reason = "hold registers load only when a request is accepted and are stable before the synchronized request selects them"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.ack"]
+reason = "register port acknowledge into a two-flop synchronizer on cfg_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.rdata_hold"]
+reason = "the read holding register is stable before the synchronized acknowledge loads cfg_rdata"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tdata[63]"]
+reason = "the upper bit of the event type, 0 for both record and drain events; types 2 and 3 are reserved"
