@@ -331,3 +331,102 @@ In shift, ``scan_en`` at 1 is the mode itself.
 In an OpenROAD session with the kit's Liberty, OpenSTA then passes no clock edge through a clock gate, whose test enable is ``scan_en``, and times 2,050 endpoints.
 It leaves out the scan enables, the data and scan inputs of the registers behind clock gates, the SRAM write addresses that those registers drive, and 65 output ports.
 The sign-off session of run signoff-2 timed 4,871 endpoints in shift, as in func.
+
+Budgets at 1.0 ns
+~~~~~~~~~~~~~~~~~
+
+The 1 GHz grade (*1 GHz speed grade*) keeps the uncertainty, the derates and the port delays of A0 in nanoseconds, so every inside share loses the 250 ps by which the period shrinks.
+Hold uncertainty is 10 ps on every clock, and data-net transition is held to 160 ps, as for B0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - clock
+     - outside, max and min
+     - inside
+   * - ``s_axis_*``
+     - func
+     - ``clk``
+     - 625 ps, 0
+     - 335 ps
+   * - ``m_axis_*``
+     - func
+     - ``clk``
+     - 500 ps, 0
+     - 460 ps
+   * - register port
+     - func
+     - ``cfg_clk``
+     - 4,000 ps, 0
+     - 5,960 ps, as A0
+   * - ``scan_en``, ``scan_in[6:0]``, ``scan_out[6:0]``
+     - func
+     - ``clk``
+     - 500 ps, 0 (half the period)
+     - 460 ps
+   * - ``scan_in[7]``, ``scan_out[7]``, and every port in shift
+     - func, shift
+     - as A0
+     - as A0
+     - as A0
+   * - ``rst_n``, ``cfg_rst_n``
+     - both
+     - their own
+     - 0
+     - 1,000 ps to the first synchronizer stage
+
+The 335 ps of the fail stream must hold the input buffer, the wire from the west pins, the synchronous reset and the setup of I0, which takes 205 ps of the 585 ps share on A0's layout.
+A clock gate's enable would have far less, because the gate is clocked ahead of its flip-flops by its own branch and the kit's ``ICGx1`` has about 84 ps of setup at SS.
+On A0's routed tree the I0 gate of 177 flip-flops was clocked 149 ps ahead of them, so ``s_axis_tvalid`` at its enable keeps -66 ps at 1.0 ns, and the grade puts I0 on the free clock (*1 GHz speed grade*).
+
+The internal budgets are set so that every path keeps 50 ps (5% of the period) at placement with the clock tree's skew allowed for.
+The SRAM clock lead of *Floorplan* stays at about 55 ps at SS and is not counted in the read path's budget, because the M register of the worst path of A0 was clocked as early as its SRAM.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget at 1.0 ns
+     - A0 routed at 1.25 ns, logic
+     - planned logic
+   * - SRAM read data, with 10% derate
+     - 240 ps
+     - 240 ps
+     - 240 ps
+   * - tag compare, hit and victim select, merge, into M
+     - 645 ps
+     - 678 ps
+     - about 530 ps, with the merge worked out for each way beside the compare
+   * - setup of M and uncertainty
+     - 65 ps
+     - 63 ps
+     -
+   * - merge loop, M through the forward select and the merge back to M, with clock-to-output
+     - 810 ps
+     - 889 ps
+     - about 735 ps, with the hit on the way forwarded from M taken from the flags
+   * - ingress count, I0 to I1, with clock-to-output
+     - 830 ps
+     - 852 ps
+     - about 720 ps, in 12-bit groups
+   * - stage X flags, with clock-to-output
+     - 850 ps
+     - 1,003 ps, hash and compare in one stage
+     - about 400 ps in K (hash) and 350 ps in X (compare)
+   * - event counters, with clock-to-output
+     - 885 ps
+     - 1,052 ps
+     - about 600 ps, in two halves with a registered carry flag
+   * - stage K count, twelve 4-bit group counts to 8 bits, with clock-to-output
+     - 870 ps
+     - 912 ps for six 5-bit sums in stage X
+     - about 600 ps, as four levels of pairwise sums
+   * - synchronized reset to a register or a gate enable
+     - 870 ps to a register, 670 ps to a gate
+     - 727 ps to the M gate of ``u_format``
+     - about 300 ps from a copy in each unit
+
+The A0 figures are from OpenSTA on the routed A0 database of run signoff-5 with its extracted parasitics at SS, and each budget at 1.0 ns is 1,000 ps less the uncertainty, the setup and the skew of that worst path, less the 50 ps that it keeps (the register budget of the reset takes no skew).
+The planned figures are estimates from the cells on those paths that the change removes, not from a run.

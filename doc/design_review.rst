@@ -98,3 +98,67 @@ The last column names the testbench run (``+test=NAME``) or the flow run that sh
 *Bench vectors of whinchat_fbd* (sections *Runs* and *Gated clocks*) also lists seed writes at the switch edge in ``seeds`` and ``drift``, the reset runs repeated at five ``cfg_clk`` phases, the ``drift`` run whose ``cfg_clk`` phase walks through the whole ``clk`` period, and the gating testbench for the clock-gate pulses of R2.
 
 Cases that were worked through and found to hold: the forwarding window of three records, the SRAM read and write timing, the read path (about 830 to 890 ps of 1,250 ps), the merge loop (about 360 ps), the port budgets, the outline (about 155 x 97 um at 54%), the pin counts on each edge, and the hold-buffer area and SLVT share as planned.
+
+1 GHz speed grade
+-----------------
+
+The plan of the 1 GHz grade (implementation plan, section *1 GHz speed grade*, with *Budgets at 1.0 ns*) was reviewed in the same way, against the specification and the grade's definition, in three parts: ordinary operation, the limits, resets and the crossing at ten ``clk`` periods a ``cfg_clk`` period, and the budgets at 1.0 ns.
+The plan was then changed as each row says.
+The grade's RTL does not exist yet, so the last column names the run that will cover each case once it does, in the grade's vector set or on its layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - G1
+     - serious
+     - A drain with clear of all three tables runs on an idle stream with a row seed pending, and its last slot enters X at *L*. A record accepted at *L* - 2 is loaded into K at *L* and hashed with the old seed, while a switch decided from records loaded into K up to *L* - 1 makes the new seed active at *L*. The record allocates in a cleared set under the old seed, and the next record of its key hashes to another set and allocates a second entry, so a row threshold of 2 is never reached (class 2 in place of class 4). Found in all three parts.
+     - Drain slots are loaded into K, and the seeds switch at the edge at which the last slot is loaded into K, so every record loaded into K later hashes with the new seeds. The switch is blocked by a record with a nonzero vector loaded into K after the DRAIN write and before that edge, from registered terms only. Rules 9 and 11 to 13 of the interface document read with K in place of X for the grade.
+     - grade ``seeds``: a drain with clear of every table with a seed pending, and one record accepted at each edge from five before to one after the last slot, each followed by a record of the same key; STATUS, the active seeds, the second record's class and a drain showing one entry per key
+   * - G2
+     - serious
+     - ``s_axis_tvalid`` enables the I0 clock gate. A0's path keeps +184.4 ps at 1.25 ns and -66 ps at 1.0 ns, and eight gates with a branch of one buffer each gain 89 ps, which leaves about 23 ps against the plan's 50 ps, not the 100 ps first claimed. The enable net also spans the west edge to reach eight gates.
+     - I0 is clocked from the free clock and cleared by the synchronous reset, so the port reaches only data inputs (380.0 ps at 1.25 ns on A0's layout, +130 ps at 1.0 ns). ``i0_valid`` qualifies I0 as in A0. The cost is about 0.3 mW of clock power.
+     - the grade's first trial with a clock tree: every ``s_axis_*`` path at 50 ps or more at SS with propagated clocks; the port budgets of the grade's sign-off
+   * - G3
+     - serious
+     - The plan repaired data nets to 136 ps while citing 36 ps of growth from routing, so a net repaired to 136 ps ends at 172 ps, and the grade has no ECO to mend it. A timing repair after the last slew repair can also leave a new buffer over the limit, as the trial's 188.0 ps net shows.
+     - Repair to 123 ps (``REPAIR_SLEW_MARGIN`` = 23), end every repair with ``repair_design``, and repair again after global route.
+     - the B0 preview check on the grade's routed database: no data net over 160 ps, no hold endpoint short of 10 ps
+   * - G4
+     - moderate
+     - An I0 gate enabled by ``s_axis_tvalid`` and a registered ready term loaded from the present busy flag stays shut at the first edge at which a beat is accepted after the clear, so the first beat is lost, or accepted with I0 still at its reset value.
+     - No I0 gate (G2). ``i0_valid`` is loaded from the beat and the busy flag as in A0.
+     - grade ``rst_clk``: ``rst_n`` at minimum length with ``s_axis_tvalid`` held at 1 throughout, the first event's fields and RECORD_EVENTS
+   * - G5
+     - minor
+     - With drain slots entering X while K is empty, a read address taken from K's gated set register points at the last record's set, so a slot meant for set 5 reads and clears set 37.
+     - Drain slots are loaded into K (G1), so K's set is the read address of records and slots alike.
+     - grade ``drain``: a drain with clear right after traffic to one set, with every set then read empty
+   * - G6
+     - minor
+     - The hit on the way forwarded from M now rests on M's stored bit and the key flag. If the stored bit were gated with M's data, a zero-vector record between two records of different keys in one set would leave it set, and the third record would merge into the first one's entry.
+     - M's stored bit, way enables and drain-clear bit stay on free flip-flops that clear for an empty slot and a zero-vector record, as in A0.
+     - grade ``forward``: a record of key K2 stored in set *s*, a zero-vector beat of key K1 in *s*, then a record of K1
+   * - G7
+     - minor
+     - The counter flags and the sequencer's last-slot flag are new registers reached from the register port's hold registers, which no endpoint group of the exception report names, so the report fails on the grade.
+     - The grade's exception report names them in the counter and sequencer groups.
+     - ``make exceptions-report`` on the grade's database
+   * - G8
+     - minor
+     - A core sized from the synthesized area would grow with stage K and move the grade off A0's slot.
+     - The floorplan stage takes A0's core as fixed numbers, and the grade's starting utilization is about 55%.
+     - the floorplan check on the grade's placed database, with A0's die box
+   * - G9
+     - minor
+     - Stage K completes a sum of twelve group counts, which the plan had not budgeted, and six 5-bit sums already took 912 ps in A0's stage X.
+     - The sum is written as four levels of pairwise additions and budgeted at about 600 ps of the 870 ps.
+     - the grade's first placement trial: every stage K endpoint at 50 ps or more
+
+Cases worked through and found to hold: the three forwarding sources and their order with stage K, back-to-back hits and the hit on the forwarded way from the flags, allocation and overflow behind a key of its own, the threshold rule at *A* - 4, drain slots against records, the two-half counters at a wrap, at saturation and against a write, register accesses at ten ``clk`` periods a ``cfg_clk`` period, both resets with the reset copies, the port, read-path, loop and counter budgets, IR drop at 3.125 mW (about 1.3%), hold-buffer area (3 to 4%), the SLVT plan and SRAM input hold at FF.

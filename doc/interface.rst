@@ -371,7 +371,7 @@ Register access
 5. The ``clk`` side lowers its acknowledge at the third ``clk`` edge after the crossing request fell.
    The port accepts a new request at the first ``cfg_clk`` edge at which it is idle, samples ``cfg_req`` high, and has seen that acknowledge low through two ``cfg_clk`` flip-flops.
 
-With ``clk`` eight times faster than ``cfg_clk``, *A* falls within the ``cfg_clk`` cycle after *c*, and ``cfg_ack`` rises at *c* + 3.
+With ``clk`` eight times faster than ``cfg_clk`` (ten times in the 1 GHz grade of the plan), *A* falls within the ``cfg_clk`` cycle after *c*, and ``cfg_ack`` rises at *c* + 3.
 
 Stream and pipeline
 ~~~~~~~~~~~~~~~~~~~

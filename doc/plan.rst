@@ -411,3 +411,210 @@ Sign-off levels
 ---------------
 
 The design is one level, so sign-off times it flat and no separate flat-timing script is needed.
+
+1 GHz speed grade
+-----------------
+
+The grade ``whinchat_fbd_1ghz`` is this block with ``clk`` at 1.0 ns and ``cfg_clk`` at 10 ns.
+It has the function, ports, pin sides, twelve SRAMs, outline and power grid of A0, so it fits the same slot, and it is built from its own RTL through the same stages to GDS rather than as an ECO of A0.
+It is taped out on the guard band of the B0 stepping: 10 ps of hold uncertainty, 160 ps of data-net transition and 100 ps on clock nets, with 40 ps of setup uncertainty and 5% OCV as for A0.
+Port delays stay the same in nanoseconds, the crossings and reset inputs are bounded at 1.0 ns, and each SRAM is taken as 3.125 mW for IR drop.
+The configuration is ``signoff/whinchat_fbd_1ghz.toml`` with the constraints ``constraints/whinchat_fbd_1ghz_func.sdc`` and ``_shift.sdc``, and the grade builds into ``build/1ghz/``.
+
+Starting point
+~~~~~~~~~~~~~~
+
+Two measurements set the plan.
+Run 1ghz-trial-1 placed and repaired the present RTL at 1.0 ns on A0's floorplan with ideal clocks: setup met by 1.4 ps, after repair had added 2,252 buffers to a placement that missed by 880.6 ps.
+The routed A0 database of run signoff-5, timed at 1.25 ns, shows what the clock tree and routing do to the same paths: a path with slack *s* there keeps *s* - 250 ps at 1.0 ns before any repair.
+A0 lost 13 ps between placement and sign-off (+148.0 ps in run place-5, +134.6 ps in signoff-5).
+Neither measurement alone shows the clock gates at 1.0 ns, because the trial has ideal clocks and A0's repair never had to work on them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path group
+     - A0 routed, 1.25 ns
+     - the same at 1.0 ns
+     - trial, 1.0 ns, ideal clocks
+     - change
+   * - stage X flags (``x_samekey1``, ``x_same1`` to ``x_same3``)
+     - +148.9 ps
+     - -101 ps
+     - +1.4 ps
+     - stage K
+   * - event counters in ``u_regs``
+     - +134.6 ps
+     - -115 ps
+     - +5.9 ps
+     - counters in two halves
+   * - synchronized ``clk`` reset to registers and gate enables
+     - +242.8 ps (gate of ``u_format`` stage M)
+     - -7 ps
+     - +2.5 ps
+     - a reset copy in each unit
+   * - ``s_axis_tvalid`` to the I0 gate enable
+     - +184.4 ps
+     - -66 ps
+     - +208.4 ps
+     - I0 on the free clock, no gate
+   * - seed switch into the active seeds
+     - +192.3 ps
+     - -58 ps
+     - not reported
+     - switch decided from registered terms
+   * - merge loop, M to M
+     - +221.0 ps
+     - -29 ps
+     - +49.6 ps
+     - hit on the way forwarded from M taken from the flags
+   * - SRAM read data to M
+     - +269.8 ps
+     - +20 ps
+     - +53.7 ps
+     - merge worked out for each way
+   * - ingress count, I0 to I1, and the first and last failing bit
+     - +278.4 ps
+     - +28 ps
+     - +75.3 ps
+     - 12-bit groups, completed in K
+   * - SRAM read address
+     - +298.5 ps
+     - +49 ps
+     - +175.2 ps
+     - taken from the K register, for records and drain slots
+   * - ``m_axis_*`` out
+     - +533.2 ps
+     - +283 ps
+     - +291.7 ps
+     - none
+   * - ``cfg_clk`` to ``clk`` under the bound
+     - +474.7 ps
+     - +225 ps
+     - +263.2 ps
+     - none
+
+Every group that misses, or keeps under 50 ps (5% of the period) in either column, gets a change, and the changes are made in the RTL so that the block closes without leaning on repair.
+The A0 figures are from OpenSTA on the routed database with its extracted parasitics at SS.
+
+Pipeline of the grade
+~~~~~~~~~~~~~~~~~~~~~
+
+One stage, K, is added between I1 and X, so the latency is 8 cycles, one under the limit of 9.
+A record sampled at edge *e* is in I1 after *e* + 1, in K after *e* + 2 and in X after *e* + 3, and its event is sampled by the receiver at *e* + 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - loaded at
+     - work done before the register
+   * - I0
+     - *e*
+     - port flops, on the free clock with a synchronous reset
+   * - I1
+     - *e* + 1
+     - for each of twelve 12-bit groups: ones (4 bits), run starts (3 bits), any one, lowest and highest one; fold mask and nonzero
+   * - K
+     - *e* + 2
+     - count, runs, first and last from the group results; three keys; three set indices with the active seeds; or a drain slot's table, set and way
+   * - X
+     - *e* + 3
+     - hazard flags from the registered keys and sets against the three records ahead; the K register's set drives the SRAM read address, sampled at *e* + 3
+   * - M to O
+     - *e* + 4 to *e* + 7
+     - as A0, each one edge later
+
+Stage K comes before the SRAM read, so the read still sees the same three records ahead of it, in M, C and W, and forwarding keeps A0's three sources and their order.
+No new forwarding path is needed.
+The X logic compares registered sets and keys only, 7 and 20 bits with the stored and way flags, and the hash moves into K, where it has a whole cycle.
+Stage K also completes the count and the runs, so the ingress count takes three stages.
+A 12-bit group holds at most six run starts, so 3 bits serve.
+
+Drain slots are loaded into K, at edges at which I1 holds no record, so the K register's set is the SRAM read address for records and slots alike.
+A slot is loaded into K at edge *t* only if no record was accepted at *t* - 2, and it enters X at *t* + 1.
+The count in K is written as a tree of pairwise sums (twelve 4-bit values, then six, three, two and one), so that its depth does not rest on how synthesis maps a wide addition.
+
+Merge and read paths
+~~~~~~~~~~~~~~~~~~~~
+
+In A0 the tag of the entry forwarded from the M register is compared with the record's key like any other way, which puts a 20-bit compare inside the merge loop.
+That compare is not needed: when record N-1 was stored in N's set, the way that it wrote holds N-1's key, so N hits that way exactly when the registered key flag of N against N-1 is set, and the way is valid unless N-1 was a drain slot with clear.
+The grade takes the hit and valid bits of that way from the flags, so the loop is the M register, the way select, the hit and victim select and the merge, without the compare (154 ps of cells on A0's worst loop path).
+With the compare gone, nothing checks a wrong flag, so the bits that select this way (M's stored bit, its way enables and its drain-clear bit) stay on free flip-flops that clear for an empty slot and for a zero-vector record, as in A0.
+
+For the SRAM read path the merged entry is worked out for each way beside the tag compare (saturating count, masks, maximum bits), and the hit selects one of the four, so that only a select follows the compare.
+That takes 265 ps of cells after the hit on A0's worst read path down to about 110 ps, for four copies of the small merge per table.
+
+Counters, reset and clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each 32-bit event counter is held as two 16-bit halves, with a registered flag that the lower half is all ones and one that the whole counter is.
+Both flags are loaded with the counter, from its next value, so at every edge the upper half increments in the same cycle as the lower half wraps and the value read is exactly that of A0's counter.
+A write still wins over an increment at the same edge.
+
+The synchronized ``clk`` reset reaches every control flip-flop and clock gate.
+In the grade, ``u_reset_sync`` drives one reset register in each unit (ingress, index, each table, format, the register file and the top), and that copy drives the unit.
+The copies carry a keep attribute, because synthesis merges equal registers.
+They are loaded from the synchronizer's second stage at the same edge, so the whole domain leaves reset at one edge, and every ``rst_n`` time of the interface document's *Resets* moves one ``clk`` edge later: beats are still accepted at *k* + 2, the control flip-flops clear at *k* + 3, the clear ends at *j* + 130 and the first beat is accepted at *j* + 131.
+The minimum lengths stay as they are, and the ``cfg_clk`` domain is unchanged.
+Copying the second stage of the synchronizer instead would save the edge, but two copies can resolve a metastable first stage differently and leave reset one cycle apart.
+
+A0's I0 gate is enabled by ``s_axis_tvalid`` itself, which reaches the enable with the 625 ps of input delay against a gate clocked 149 ps ahead of its 177 flip-flops and with about 84 ps of setup.
+At 1.0 ns that path keeps about 23 ps even with the gate split into eight of one buffer each (1,000 ps - 40 - 625 - 84 - 60, less the 168 ps that the input buffer, wire and enable logic take on A0's layout).
+The grade therefore clocks the I0 flip-flops from the free clock and clears them by the synchronous reset, so that the port reaches only data inputs.
+On A0's layout that path, the input buffer, the wire and the reset AND into an I0 flip-flop, keeps 380.0 ps at 1.25 ns, which is +130 ps at 1.0 ns.
+``i0_valid`` stays as in A0, loaded from the beat and the busy flag, and qualifies I0 for every later stage.
+I0 then takes a clock pulse in every cycle, which costs about 0.3 mW at 1 GHz (177 of A0's 1,893 flip-flops, whose clock power was 2.45 mW at 800 MHz on the bench workload).
+The gate list of the grade has 18 gates, without ``i0``.
+
+In A0 the seed switch is decided in one cycle from the pipeline's valid bits and the drain sequencer, at the edge at which the last slot enters X.
+Because K hashes with the active seeds, the grade switches at the edge at which the last slot is loaded into K.
+A record loaded into K after that edge hashes with the new seeds, and a record loaded into K after the DRAIN write and before that edge blocks the switch, so a switch happens only when no record hashed with the old seeds since the DRAIN write is in the tables or still ahead of X.
+The decision depends on registered terms only: the sequencer's flag that the next slot is the last, I1's valid bit, which lets the slot be loaded, and a register that notes every record with a nonzero vector loaded into K since the drain started.
+
+Visible timing of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Only edge counts change at the ports.
+Events are sampled at *e* + 8, and RECORD_EVENTS and the overflow counters count at *e* + 7.
+THRESH and AGGRESSOR are still read by stage C, which a record now reaches at *e* + 5, so a write performed at *A* applies to the records accepted at *A* - 4 and later.
+Drain slots follow rules 11 to 13 of the interface document with K in place of X: the next slot is loaded into K at each edge from *A* + 1 at which I1 holds no record, STATUS[0] and DRAIN[0] fall at the edge at which the last slot is loaded into K, and the switch is blocked by a record with a nonzero vector loaded into K after *A* and before that edge.
+A slot entering X at *x* still gives its event at *x* + 5 and counts at *x* + 4.
+Rule 9 reads "loaded into stage K at *e* + 2", and the reset times are those of the previous section.
+The register access itself keeps A0's edges: *A* is the third ``clk`` edge after *c*, which at ten ``clk`` periods a ``cfg_clk`` period still falls within the ``cfg_clk`` cycle after *c*.
+
+Threshold voltages, hold and transition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis maps to LVT, RVT and SLVT cells as for A0, and repair may use SLVT wherever timing needs it.
+The trial used 1.5%, and the grade is planned at under 10% against the limit of 25%, since the changes above remove the paths that would otherwise take it.
+
+The grade has no ECO after it, so its flow repairs to the B0 guard band directly.
+Routing added up to 36 ps to nets that the first B0 round had repaired to 140 ps, so the grade repairs data nets to 123 ps (``REPAIR_SLEW_MARGIN`` = 23) in every repair.
+Every repair ends with ``repair_design``, because the trial left one net at 188.0 ps, a BUFx24 that timing repair had inserted after the slew repair, and a repair after global route is added before detailed routing.
+Run 1ghz-trial-1 used a margin of 15 and is not repeated for this.
+Hold is repaired at SS and FF with the 10 ps of uncertainty and the flow's 10 ps margin at every repair after the clock tree, SRAM inputs included, and the project's B0 preview check is run on the grade's routed database, where any data net over 160 ps or hold endpoint short of 10 ps fails the flow.
+The B0 ECO added 198 cells for the same guard band on A0, so hold buffers are expected at about 3.5% of cell area against A0's 2.40% and the limit of 8%.
+
+The grade keeps A0's core of 128.304 x 79.92 um, which the floorplan stage takes as fixed numbers, and stage K, the wider I1 and the counter flags add about 200 flip-flops, so its starting utilization is about 55% against A0's 53.99%.
+The new registers that the register port reaches (two flags of each counter and the sequencer's last-slot flag) fall under the crossing bound like the registers they belong to, and the grade's exception report names them in the groups of *Timing exceptions*.
+
+Power grid
+~~~~~~~~~~
+
+The grid of *Power grid* stays.
+At 3.125 mW each SRAM draws 5.0 mA at 0.63 V, 25% more than at 800 MHz, and the standard cells draw about 25% more with the clock.
+The flow's own analysis at placement read 1.66% on VDD and 1.34% on VSS for the grade (run 1ghz-trial-1) against 1.39% and 1.05% for A0 with the same script, and sign-off read 1.08% on A0's routed layout, so the grade is expected at about 1.3% against the limit of 2%.
+
+A0 and B0 unchanged
+~~~~~~~~~~~~~~~~~~~
+
+The grade's RTL is a patch, ``grade/whinchat_fbd_1ghz.patch``, that ``make 1ghz-rtl`` applies to a copy of ``rtl/`` in ``build/1ghz/rtl/``.
+``design_1ghz.json`` and the grade's synthesis read that copy, and ``rtl/`` and A0's scripts stay as they are, so ``make signoff`` rebuilds A0 and B0 with the same GDS, which each release checks by comparing the streams.
+A parameter or a define in ``rtl/`` is not used, because Yosys derives internal names from source lines, so an edit to A0's files can renumber cells and move A0's placement even where the logic is the same, and because the bench may not override parameters.
+
+The testbench is not changed for the grade.
+It takes the period, the vectors, the gate list and every edge count from the vector set, and the reference model writes the grade's set in ``tests/cases/1000ps`` with the grade's stage K, its reset copies and its gate list without ``i0``, while its defaults keep A0's set.
+The model's present latency option, which adds cycles between F and O, gives way to stage K in the model when the grade's RTL lands.
+Until the grade's RTL lands, ``tests/cases/1000ps`` holds the present RTL at 1,000 ps (latency 7), which checks the register-port crossing at the ratio of ten.
