@@ -244,5 +244,23 @@ Area is standard cells, taps and SRAMs as ``report_design_area`` gives it.
      -
      - 60.47% utilization, 18,195 cells, 1.5% SLVT
      - 1ghz-trial-1.rst
+   * - signoff-6, A0
+     - ``make signoff`` of release 1.2 from a clean clone of e6371d4 with the lock compared: GDS and final netlists equal to signoff-5's, SIGNOFF PASS, own checks, floorplan check and views passed, release run passed
+     - +134.6 (sign-off, func)
+     - 0.0
+     - +3.0 (sign-off, func and shift)
+     - 0
+     - 0
+     - 62.29% utilization, 2,936.5 of standard cells
+     - signoff-6.rst
+   * - signoff-6, B0
+     - the same run, both ECO rounds: GDS and final netlists equal to signoff-5's, SIGNOFF PASS, own checks, floorplan, ECO and view checks passed, release run passed
+     - +139.5 (sign-off, func)
+     - 0.0
+     - +3.1 (sign-off, func and shift, 10 ps uncertainty)
+     - 0
+     - 0
+     - 62.79% utilization, 2,987.2 of standard cells, 198 cells added
+     - signoff-6.rst
 
 place-2 took over the fixes found in place-1 (gain-based buffering, no blockages at legalization, tie cells counted in the outline) and made no decision of its own.

@@ -9,15 +9,16 @@ The block is one flat level, `whinchat_fbd`, in ASAP7 at 800 MHz (SS, 0.63 V, 10
 
 The block is delivered in two revisions.
 A0 is closed on the base figures of the specification and B0 is A0 after a hold and transition ECO made on A0's routed database, signed off with 10 ps of hold uncertainty and 160 ps of data transition.
-In run signoff-5, `make signoff` from a clean clone of commit c170e13 with the locked limits compared, both revisions gave `SIGNOFF PASS` in both modes at SS, TT and FF, and passed the project's own checks and the floorplan check; B0 also passed the ECO check, and the views of both read back with the sign-off slacks.
-`signoff run --release` then gave `SIGNOFF PASS` on both (`runs/signoff-5.rst`).
+In run signoff-6, `make signoff` from a clean clone of commit e6371d4 with the locked limits compared, both revisions gave `SIGNOFF PASS` in both modes at SS, TT and FF, and passed the project's own checks and the floorplan check; B0 also passed the ECO check, and the views of both read back with the sign-off slacks.
+`signoff run --release` then gave `SIGNOFF PASS` on both (`runs/signoff-6.rst`).
+A 1 GHz speed grade, `whinchat_fbd_1ghz`, is planned and not yet built: its placement trial of the present RTL met 1.0 ns by only +1.4 ps with ideal clocks (`runs/1ghz-trial-1.rst`), so its plan changes the RTL (*Release 1.2*).
 
-The RTL is frozen as of commit 23d2a9a, the RTL of every routed run; B0 changes no RTL and no test, and release 1.1 changed only the testbench, its vectors and the reference model.
+The RTL is frozen as of commit 23d2a9a, the RTL of every routed run; B0 changes no RTL and no test, and releases 1.1 and 1.2 changed no RTL and nothing that the A0 and B0 layouts are built from.
 The outline is frozen too: the floorplan stage takes the core of 128.304 x 79.92 um that 54% starting utilization gave at RTL freeze.
 
 ## Targets and results
 
-Figures are those of `signoff run` and of the project's own checks in run signoff-5 (commit c170e13), on each revision's final database with extracted parasitics.
+Figures are those of `signoff run` and of the project's own checks in run signoff-6 (commit e6371d4), on each revision's final database with extracted parasitics.
 
 | target | limit | A0 | B0 |
 |---|---|---|---|
@@ -48,29 +49,37 @@ Figures are those of `signoff run` and of the project's own checks in run signof
 | equivalence to A0's final netlist | proved | | 6 of 6 items |
 | lock | the project's limits equal the locked ones | passed | passed |
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 holds both revisions as `make signoff` builds them from commit c170e13.
-It changes the testbench, its vectors and the reference model against release 1.0, and nothing that the layouts are built from.
-The new run `drift` has `cfg_clk` at 10,012 ps in place of 10 ns, so its edges walk through the whole `clk` period 18 times in 14,991 `clk` edges, with register accesses, seed writes at the switch edge and both resets spread over the walk (`tests/cases/README.rst`).
-The bench takes the `cfg_clk` period from the vectors of each run and fails a run in which a `cfg_clk` edge falls on a `clk` edge.
-The gating testbench moved to `tb/whinchat_fbd_gating_tb.sv`, replays all twelve runs, and compares the gated clocks from the first edge in reset.
+Release 1.2 holds both revisions as `make signoff` builds them from commit e6371d4, and prepares the 1 GHz speed grade.
+It changes no RTL and nothing that the A0 and B0 layouts are built from.
 
-What was run for it: the bench, coverage and mutant checks on the RTL (bench-1), then `make signoff` from a clean clone of commit c170e13 with the lock compared, which rebuilt both revisions and ran sign-off, the own checks, the floorplan check, the ECO check and the view check on them (signoff-5), `make release` in the same clone, and CI's function and placement checks on every landing.
-Both revisions gave `SIGNOFF PASS` in signoff-5 and again at `--release`, and their GDS, netlists and figures equal those of release 1.0 (signoff-4): setup +134.6 and +139.5 ps at SS, hold +3.0 and +3.1 ps at FF, 198 cells added by the ECO.
-The `drift` run passed on the RTL and on both netlists of both revisions, from every start that the gate-level check uses.
+- The testbench runs at any `clk` period. It drives `clk` at the period in the header of its vectors, fails a run whose `+period_ns` is more than 1% away from it or missing, and takes the vector set from `+vectors=DIR` (`tests/cases` by default, so the A0 and B0 runs are unchanged). The gating testbench takes its gate list from `gates.txt` in the set. The reference model and generator take the `clk` period and the latency (`model/gen_cases.py --clk-ps --latency --out`), and `make vectors` writes A0's set and a 1,000 ps set in `tests/cases/1000ps`, with `cfg_clk` at ten `clk` periods and the `drift` run walking through the whole 1,000 ps (bench-2). A0's 72 vector files are byte for byte those of release 1.1.
+- The grade has its configuration: the locked limits, `signoff/whinchat_fbd_1ghz.toml` with `design_1ghz.json`, the constraints `constraints/whinchat_fbd_1ghz_func.sdc` and `_shift.sdc` at 1.0 ns, and `make 1ghz-*` targets that build into `build/1ghz/` (`make bench-1ghz` for its bench). CI runs `signoff run --only lock,design,bench` on it beside A0's, and all twelve runs of the 1,000 ps set pass on the present RTL.
+- The grade's placement trial and its plan, reviewed: `runs/1ghz-trial-1.rst`, *1 GHz speed grade* in `doc/plan.rst` with *Budgets at 1.0 ns*, and rows G1 to G9 of `doc/design_review.rst`.
+
+What was run for it: the bench, mutant and vector checks on the RTL (bench-2), the placement trial (1ghz-trial-1), then `make signoff` from a clean clone of commit e6371d4 with the lock compared (signoff-6), `make release` in the same clone, and CI on every landing.
+The two commits after e6371d4 change only documents and a comment of the grade's make targets.
+Both revisions gave `SIGNOFF PASS` in signoff-6 and again at `--release`. `strmcmp` of KLayout found no difference between their `final.gds` and signoff-5's, the final netlists that `signoff run` wrote are byte for byte signoff-5's, and every sign-off figure but the RTL simulation time is the same: setup +134.6 and +139.5 ps at SS, hold +3.0 and +3.1 ps at FF, 198 cells added by the ECO.
 Mutant 90 still survives the main bench at a release (see below).
 
 Open and known weak:
 
+- The 1 GHz grade is planned, not built. Its trial placed the present RTL at +1.4 ps of setup slack at SS with ideal clocks, after repair had added 2,252 buffers, with 10 hold endpoints short of 10 ps at FF and one data net at 188.0 ps (1ghz-trial-1); the plan changes the RTL for every group under 50 ps and sets latency 8.
+- The tests that the review rows G1 to G9 name exist only once the grade's RTL and vectors do.
+- The model places extra latency between stages F and O until the grade's stage K is modelled, and the gating testbench judges from one edge before the bench's first judged edge, which holds for the grade only because its reset copies move both edges by one.
 - Mutant 90 (the stage C clock-gate enable of `u_row_table` stuck at 1) changes nothing at the ports, so the main bench can't catch it, and it survives at a release (19 of 20 control mutants caught). The gating testbench catches it, but it binds a probe to the clock-gate cells, and a bench that counts at a release may not reach inside the design: with the probe in the main bench the design check of `signoff run` fails (bench-1). The gated clocks are therefore compared on the RTL only, and neither at a release nor on the netlists, where the gate-level runs write every cell out as logic.
 - The bench has no delays, so a `cfg_clk` phase matters only by the `clk` interval that its edges fall in. The five fixed phases give the same outcome as any other phase in the same interval, and the `drift` run visits the phases on a 2 ps grid.
 - Hold at FF is thin in both revisions: +3.0 ps in A0 and +3.1 ps in B0, each with its own uncertainty.
 - B0's worst data net, `u_index.slot_enable` at 157.6 ps (SS), is 2.4 ps under the limit. Its only load is the enable of a frozen clock gate, so the ECO leaves it alone.
 - SRAM timing rests on a typical-only view with a 10% derate, and SRAM power and IR drop on the Liberty and the specification's 2.5 mW: both are estimates.
 - The own B0 preview and clock checks use a plain OpenSTA session, which in shift mode leaves the registers behind clock gates untimed; sign-off times them. The view constraints of shift hold the flip-flops' scan enable at 1 in place of the port for this reason.
-- The ECO's detailed routing visits the whole block in every pass, so a round takes 25 to 45 minutes however small it is (32 and 24 minutes of detailed routing in signoff-5).
+- The ECO's detailed routing visits the whole block in every pass, so a round takes 25 to 45 minutes however small it is.
 - The endpoint counts under the timing exceptions were measured at SS only.
+
+## Release 1.1
+
+Release 1.1 held both revisions as `make signoff` built them from commit c170e13 (signoff-5), with the `drift` run, the `cfg_clk` period taken from the vectors and the gating testbench over all twelve runs; its GDS and netlists equalled release 1.0's (`runs/signoff-5.rst`).
 
 ## Release 1.0
 
@@ -96,6 +105,8 @@ The project needs these tools on the PATH: the `signoff` command (the project's 
 | `make release` | `signoff run --release` on both revisions, once `make signoff` has built them |
 | `make views` | hand-off views of A0 and B0 in `build/views/a0/` and `build/views/b0/`: GDS, abstract LEF, netlist, SPEF, stand-alone constraints of both modes, and a Liberty timing model for SS, TT and FF, each corner written in an OpenROAD session of its own; then `make views-check` reads them in OpenSTA against the sign-off slacks |
 | `make exceptions-report` | the endpoints under each timing exception, by group |
+| `make bench-1ghz` | the 1 GHz grade's testbench runs on the RTL with the 1,000 ps vector set |
+| `make 1ghz-place`, `make 1ghz-early` | the grade's placement trial into `build/1ghz/` and `signoff run --early` on it (also `1ghz-synth`, `1ghz-check-floorplan`, `1ghz-layout-image`, `1ghz-ir-drop`) |
 | `make ci` | everything that CI runs |
 
 The test command is `make ci`, which `.ci/run` calls.
