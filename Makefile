@@ -15,20 +15,20 @@ include Makefile.checks
 
 vectors:
 	$(PYTHON) model/gen_cases.py
-	$(PYTHON) model/gen_cases.py --clk-ps 1000 --latency 7 --out tests/cases/1000ps
+	$(PYTHON) model/gen_cases.py --grade --out tests/cases/1000ps
 
 CASES_CHECK ?= build/cases_check
 check-vectors:
 	rm -rf $(CASES_CHECK)
 	mkdir -p $(CASES_CHECK)
 	$(PYTHON) model/gen_cases.py --out $(CASES_CHECK)
-	$(PYTHON) model/gen_cases.py --clk-ps 1000 --latency 7 --out $(CASES_CHECK)/1000ps
+	$(PYTHON) model/gen_cases.py --grade --out $(CASES_CHECK)/1000ps
 	diff -r -q --exclude=README.rst tests/cases $(CASES_CHECK)
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench
 
-# the 1 GHz grade's bench, on the present RTL with the 1,000 ps vector set
+# the 1 GHz grade's bench, on its own RTL with the 1,000 ps vector set
 bench-1ghz:
 	signoff run $(CONFIG_1GHZ) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench_1ghz
 
@@ -40,7 +40,7 @@ coverage:
 
 ci-function: check-vectors
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/ci_function
-	signoff run $(CONFIG_1GHZ) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci_bench_1ghz
+	signoff run $(CONFIG_1GHZ) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/ci_function_1ghz
 
 ci-flow: place check-floorplan early
 

@@ -104,7 +104,9 @@ Cases that were worked through and found to hold: the forwarding window of three
 
 The plan of the 1 GHz grade (implementation plan, section *1 GHz speed grade*, with *Budgets at 1.0 ns*) was reviewed in the same way, against the specification and the grade's definition, in three parts: ordinary operation, the limits, resets and the crossing at ten ``clk`` periods a ``cfg_clk`` period, and the budgets at 1.0 ns.
 The plan was then changed as each row says.
-The grade's RTL does not exist yet, so the last column names the run that will cover each case once it does, in the grade's vector set or on its layout.
+The last column names the run that covers each case, in the grade's vector set or on its layout.
+The runs of G1, G4, G5 and G6 are in the grade's set and pass on the grade's RTL (run bench-3), and each was seen to fail on a copy of the reference model with the fault put in.
+The others are runs of the grade's flow, whose records name them.
 
 .. list-table::
    :header-rows: 1

@@ -156,3 +156,44 @@ The SRAM has a typical view only, so every SRAM arc in the three models is that 
 The block's clock latency is part of the models.
 In run signoff-1 the mean ``clk`` arrival at the registers of A0 was 263.2 ps at SS, 193.0 ps at TT and 153.9 ps at FF, and the ``cfg_clk`` arrival 69.4 ps at SS; the chip's clock tree should deliver the block's clock pin that much earlier than its own registers nearby.
 Scan chains 0 to 6 hold 258 ``clk`` flip-flops each and give the shifted data back as it went in; chain 7 holds the 87 ``cfg_clk`` flip-flops and inverts it (``make checks``, run signoff-1).
+
+1 GHz speed grade
+-----------------
+
+The grade ``whinchat_fbd_1ghz`` has the outline, pins, pin sides, SRAM placement and power grid of A0, so it drops into the same slot.
+An integrator of the grade must allow for the differences below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - A0 and B0
+     - grade
+   * - ``clk``
+     - 800 MHz
+     - 1 GHz
+   * - latency, record to event
+     - 7 ``clk`` cycles
+     - 8 ``clk`` cycles
+   * - first record accepted after ``rst_n`` is sampled high
+     - 130 ``clk`` edges later
+     - 131 ``clk`` edges later
+   * - THRESH or AGGRESSOR write at edge *A*
+     - records accepted at *A* - 3 and later
+     - records accepted at *A* - 4 and later
+   * - crossings and reset inputs, bounded inside the block at
+     - 1.25 ns
+     - 1.0 ns
+   * - SRAM power allowed for in the IR-drop analysis
+     - 2.5 mW each (estimate)
+     - 3.125 mW each (estimate)
+   * - constraints signed off with
+     - ``whinchat_fbd_func.sdc`` (A0), ``whinchat_fbd_b0_func.sdc`` (B0), and the shift files
+     - ``whinchat_fbd_1ghz_func.sdc``, ``whinchat_fbd_1ghz_shift.sdc``
+   * - database, views
+     - ``build/flow/``, ``build/eco/``; ``build/views/a0/``, ``build/views/b0/``
+     - ``build/1ghz/flow/``; ``build/views/1ghz/``
+
+The port budgets are the same in nanoseconds as A0's, and the hold uncertainty and transition limits are those of B0.
+The drain and seed rules move from stage X to stage K as the interface document's section *1 GHz speed grade* gives, and a driver that counts edges from a register access must use those counts.
+The port flip-flops of the fail stream are on the free ``clk`` in the grade, so the block draws clock power on every cycle, with or without traffic.

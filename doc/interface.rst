@@ -473,3 +473,48 @@ Where requests meet
      - the access is not acknowledged; it is performed once or not at all, depending on whether the crossing request had reached the ``clk`` side, and the master repeats it after the reset
    * - both resets together
      - each domain behaves as for its own reset alone
+
+1 GHz speed grade
+-----------------
+
+The grade ``whinchat_fbd_1ghz`` has the ports, events and registers of this document, with ``clk`` at 1.0 ns and one more pipeline stage, K, between I1 and X.
+Every rule above holds for it except the edge counts in the tables below.
+Register accesses keep the edges of rules 1 to 5, and at ten ``clk`` periods a ``cfg_clk`` period *A* still falls within the ``cfg_clk`` cycle after *c*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - in the grade
+   * - 7
+     - The record's event is driven after edge *e* + 7 and sampled at *e* + 8. RECORD_EVENTS, OVERFLOW_ROW, OVERFLOW_COL and OVERFLOW_CLU count at *e* + 7.
+   * - 8
+     - A THRESH or AGGRESSOR write performed at *A* applies to the records accepted at *A* - 4 and later.
+   * - 9
+     - A record uses the active seeds held just before it is loaded into stage K at *e* + 2.
+   * - 11
+     - The next slot is loaded into stage K at each edge from *A* + 1 at which I1 holds no record, so at edge *t* only if no record was accepted at *t* - 2, and it enters X at *t* + 1.
+   * - 13
+     - STATUS[0] and DRAIN[0] fall at the edge at which the last slot is loaded into K. The seeds switch at that edge unless a record with a nonzero vector was loaded into K at an edge after *A* and before it, in which case they stay pending and STATUS[2] rises.
+
+Rule 12 is unchanged: a slot entering X at *x* gives its event at *x* + 5 and counts at *x* + 4.
+The synchronized ``rst_n`` reaches each unit through a reset register of its own, so every ``rst_n`` time is one ``clk`` edge later than in *Resets*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - ``rst_n`` in the grade (``clk`` edges)
+   * - beats still accepted
+     - at *k*, *k* + 1 and *k* + 2
+   * - every control flip-flop cleared
+     - at *k* + 3
+   * - last event driven
+     - the one loaded at *k* + 2, sampled at *k* + 3
+   * - table clear
+     - ends at *j* + 130
+   * - first beat accepted, first access performed
+     - at *j* + 131
+
+The minimum lengths and every ``cfg_rst_n`` time are those of *Resets*.
+An access that meets ``rst_n`` before it is performed is performed at *j* + 131 or later.

@@ -566,7 +566,7 @@ The grade therefore clocks the I0 flip-flops from the free clock and clears them
 On A0's layout that path, the input buffer, the wire and the reset AND into an I0 flip-flop, keeps 380.0 ps at 1.25 ns, which is +130 ps at 1.0 ns.
 ``i0_valid`` stays as in A0, loaded from the beat and the busy flag, and qualifies I0 for every later stage.
 I0 then takes a clock pulse in every cycle, which costs about 0.3 mW at 1 GHz (177 of A0's 1,893 flip-flops, whose clock power was 2.45 mW at 800 MHz on the bench workload).
-The gate list of the grade has 18 gates, without ``i0``.
+The gate list of the grade has 18 gates: ``i0`` is gone, K has one gate for records and drain slots alike (``k``), and X loads both from K through one gate (``x``) in place of A0's ``x_record`` and ``x_slot``.
 
 In A0 the seed switch is decided in one cycle from the pipeline's valid bits and the drain sequencer, at the edge at which the last slot enters X.
 Because K hashes with the active seeds, the grade switches at the edge at which the last slot is loaded into K.
@@ -610,11 +610,11 @@ The flow's own analysis at placement read 1.66% on VDD and 1.34% on VSS for the 
 A0 and B0 unchanged
 ~~~~~~~~~~~~~~~~~~~
 
-The grade's RTL is a patch, ``grade/whinchat_fbd_1ghz.patch``, that ``make 1ghz-rtl`` applies to a copy of ``rtl/`` in ``build/1ghz/rtl/``.
-``design_1ghz.json`` and the grade's synthesis read that copy, and ``rtl/`` and A0's scripts stay as they are, so ``make signoff`` rebuilds A0 and B0 with the same GDS, which each release checks by comparing the streams.
+The grade's RTL is committed as source.
+The units that change are copies in ``rtl/1ghz/``, edited there, and ``design_1ghz.json`` lists them beside the unchanged units of ``rtl/``, which the grade's synthesis, bench, mutants and coverage read as they stand.
+``rtl/`` is not edited for the grade, and what the flow does differently for it is set by variables that only the grade's targets give, so ``make signoff`` rebuilds A0 and B0 with the same GDS, which each release checks by comparing the streams.
 A parameter or a define in ``rtl/`` is not used, because Yosys derives internal names from source lines, so an edit to A0's files can renumber cells and move A0's placement even where the logic is the same, and because the bench may not override parameters.
 
 The testbench is not changed for the grade.
 It takes the period, the vectors, the gate list and every edge count from the vector set, and the reference model writes the grade's set in ``tests/cases/1000ps`` with the grade's stage K, its reset copies and its gate list without ``i0``, while its defaults keep A0's set.
-The model's present latency option, which adds cycles between F and O, gives way to stage K in the model when the grade's RTL lands.
-Until the grade's RTL lands, ``tests/cases/1000ps`` holds the present RTL at 1,000 ps (latency 7), which checks the register-port crossing at the ratio of ten.
+The model's grade option places stage K where the RTL has it, rather than adding cycles after stage F.

@@ -6,9 +6,9 @@ the phase of cfg_clk against clk decides which edge of one clock first sees
 an event of the other.  cfg_clk edge m rises at m cfg_clk periods (CFG_PS
 unless the run sets another) plus the offset in force at m, and an offset
 change only lengthens one cfg_clk cycle.
-The clk period and the latency are set per model.  A latency above 7 places
-its extra cycles as pass-through stages between stage F and stage O, which
-have no clock gate of their own.
+The clk period is set per model.  The 1 GHz grade adds stage K between I1
+and X, which hashes the record with the active seeds and takes the drain
+slots, and a reset copy in each unit that moves every rst_n time one edge on.
 Table effects are applied when a record or drain slot enters stage X, which is
 the order in which the forwarding network makes them visible.
 """
@@ -55,8 +55,12 @@ GATE_INSTANCES = {
     "clu_w": ("u_clu_table", "u_w_gate"), "format_m": ("u_format", "u_m_gate"),
     "format_c": ("u_format", "u_c_gate"), "format_f": ("u_format", "u_f_gate"), "o": ("u_o_gate",),
 }
-GATE_BIT = {name: i for i, name in enumerate(GATES)}
-ALL_GATES = (1 << len(GATES)) - 1
+
+# gated register groups of the 1 GHz grade
+GRADE_GATES = ("i1", "k", "x", "x_ahead2", "x_ahead3",
+               "row_m", "row_c", "row_w", "col_m", "col_c", "col_w", "clu_m", "clu_c", "clu_w",
+               "format_m", "format_c", "format_f", "o")
+GRADE_GATE_INSTANCES = dict(GATE_INSTANCES, k=("u_key_gate",), x=("u_slot_gate",))
 TABLE_NAMES = ("row", "col", "clu")
 
 
@@ -153,7 +157,7 @@ def record_class(stored, classes):
 class Record:
     __slots__ = ("edge", "tdata", "tlast", "memory", "row", "column", "element",
                  "polarity", "bits", "first", "last", "runs", "fold",
-                 "nonzero", "keys", "stored", "overflow", "entries",
+                 "nonzero", "keys", "sets", "stored", "overflow", "entries",
                  "classes", "event", "event_edge", "lost")
 
     def __init__(self, edge, tdata, tlast):
@@ -169,6 +173,7 @@ class Record:
         self.bits, self.first, self.last, self.runs, self.fold = ingress(vector)
         self.nonzero = vector != 0
         self.keys = table_keys(self.memory, self.row, self.column)
+        self.sets = None
         self.stored = [False, False, False]
         self.overflow = [False, False, False]
         self.entries = [None, None, None]
@@ -223,11 +228,14 @@ class Access:
 
 
 class FbdModel:
-    def __init__(self, clk_ps=CLK_PS, latency=LATENCY):
-        if latency < LATENCY:
-            raise ValueError("latency %d is below the %d stages of the model" % (latency, LATENCY))
+    def __init__(self, clk_ps=CLK_PS, grade=False):
         self.clk_ps = clk_ps
-        self.latency = latency
+        self.grade = grade
+        self.latency = LATENCY + 1 if grade else LATENCY
+        self.reset_stages = 3 if grade else 2
+        self.gates = GRADE_GATES if grade else GATES
+        self.gate_bit = {name: i for i, name in enumerate(self.gates)}
+        self.all_gates = (1 << len(self.gates)) - 1
         self.cfg_ps = CFG_PS
         self.cfg_offsets = [(0, CFG_PHASE_PS)]
 
@@ -256,8 +264,7 @@ class FbdModel:
         self.log = []
 
         # clk domain
-        self.rs1 = 1
-        self.rs2 = 1
+        self.rst_sync = [1] * self.reset_stages
         self.xs1 = 0
         self.xs2 = 0
         self.ackc = 0
@@ -359,12 +366,15 @@ class FbdModel:
         self.log.append(("drain_start", edge, clear, tables))
 
     # tables
+    def hash_record(self, record):
+        record.sets = [set_index(record.keys[t], self.seed_active[t]) for t in range(3)]
+
     def enter_record(self, record):
         for t in range(3):
             if not record.nonzero:
                 continue
             key = record.keys[t]
-            ways = self.tables[t][set_index(key, self.seed_active[t])]
+            ways = self.tables[t][record.sets[t]]
             hits = [w for w in range(WAYS) if ways[w] is not None and ways[w].tag == key]
             if len(hits) > 1:
                 raise Ambiguity("key %05x in %d ways of table %d" % (key, len(hits), t))
@@ -382,17 +392,34 @@ class FbdModel:
             record.stored[t] = True
             record.entries[t] = entry
 
-    def enter_drain_slot(self):
+    def next_drain_slot(self, edge):
         table, index, way = self.drain_slots[self.drain_next]
         self.drain_next += 1
-        entry = self.tables[table][index][way]
-        if self.drain_clear:
-            self.tables[table][index][way] = None
-        return DrainSlot(table, index, way, entry, self.drain_clear)
+        if self.drain_next == len(self.drain_slots):
+            self.end_drain(edge)
+        return DrainSlot(table, index, way, None, self.drain_clear)
+
+    def read_drain_slot(self, slot):
+        slot.entry = self.tables[slot.table][slot.set][slot.way]
+        if slot.clear:
+            self.tables[slot.table][slot.set][slot.way] = None
+
+    def end_drain(self, edge):
+        self.drain_busy = 0
+        self.log.append(("drain_end", edge, self.drain_record_seen, self.status_pending))
+        if self.drain_clear and self.drain_tables == 7:
+            if self.drain_record_seen:
+                self.status_blocked = 1
+            else:
+                self.seed_active = list(self.seed_pending)
+                self.status_pending = 0
 
     # gated clocks that pulse at an edge outside reset
     def gate_mask(self, beat, busy_before):
-        i0, i1, x, m, c = self.pipe[:5]
+        if self.grade:
+            i0, i1, k, x, m, c = self.pipe[:6]
+        else:
+            i0, i1, x, m, c = self.pipe[:5]
         last = self.pipe[-1]
 
         def busy(slot, table=None):
@@ -401,14 +428,22 @@ class FbdModel:
             return slot is not None and (table is None or slot.table == table)
 
         loads = set()
-        if beat is not None and not busy_before:
-            loads.add("i0")
-        if i0 is not None:
-            loads.add("i1")
-        if i1 is not None:
-            loads.add("x_record")
-        if i1 is not None or self.drain_busy:
-            loads.add("x_slot")
+        if self.grade:
+            if i0 is not None:
+                loads.add("i1")
+            if i1 is not None or self.drain_busy:
+                loads.add("k")
+            if k is not None:
+                loads.add("x")
+        else:
+            if beat is not None and not busy_before:
+                loads.add("i0")
+            if i0 is not None:
+                loads.add("i1")
+            if i1 is not None:
+                loads.add("x_record")
+            if i1 is not None or self.drain_busy:
+                loads.add("x_slot")
         if busy(x):
             loads.add("x_ahead2")
         if busy(m):
@@ -429,7 +464,7 @@ class FbdModel:
             loads.add("format_f")
         if last is not None and last.event is not None:
             loads.add("o")
-        return sum(1 << GATE_BIT[name] for name in loads)
+        return sum(1 << self.gate_bit[name] for name in loads)
 
     # one clk edge
     def clk_edge(self, n):
@@ -444,14 +479,14 @@ class FbdModel:
                 if n - self.rst_low_since < RESET_MIN_EDGES:
                     raise Ambiguity("rst_n low for %d clk edges" % (n - self.rst_low_since))
             self.rst_level = level
-        reset = self.rs2 == 0
-        self.rs2, self.rs1 = self.rs1, self.rst_level
+        reset = self.rst_sync[-1] == 0
+        self.rst_sync = [self.rst_level] + self.rst_sync[:-1]
         xs2_before = self.xs2
         self.xs2, self.xs1 = self.xs1, self.xreq
         beat = self.beats.get(n)
 
         if reset:
-            self.gate_loads[n] = ALL_GATES
+            self.gate_loads[n] = self.all_gates
             self.clear_wrote = False
             for slot in self.pipe:
                 if isinstance(slot, Record):
@@ -485,7 +520,10 @@ class FbdModel:
         drain_busy_before = self.drain_busy
         thresh_before = self.thresh
         aggressor_before = self.aggressor
-        i0, i1, x, m, c = self.pipe[:5]
+        if self.grade:
+            i0, i1, k, x, m, c = self.pipe[:6]
+        else:
+            i0, i1, x, m, c = self.pipe[:5]
         f = self.pipe[-1]
 
         # stage O
@@ -523,25 +561,21 @@ class FbdModel:
             elif m.entry is not None:
                 m.cls = classify(m.entry, m.table, thresh_before, aggressor_before)
 
-        # stage X
-        if i1 is not None:
-            new_x = i1
-            self.enter_record(i1)
-            if drain_busy_before and i1.nonzero:
-                self.drain_record_seen = True
-        elif drain_busy_before:
-            new_x = self.enter_drain_slot()
-            if self.drain_next == len(self.drain_slots):
-                self.drain_busy = 0
-                self.log.append(("drain_end", n, self.drain_record_seen, self.status_pending))
-                if self.drain_clear and self.drain_tables == 7:
-                    if self.drain_record_seen:
-                        self.status_blocked = 1
-                    else:
-                        self.seed_active = list(self.seed_pending)
-                        self.status_pending = 0
+        if self.grade:
+            # stage X, in the order in which forwarding makes the table changes visible
+            if isinstance(k, Record):
+                self.enter_record(k)
+            elif k is not None:
+                self.read_drain_slot(k)
+
+            # stage K
+            new_k = self.enter_stage(i1, drain_busy_before, n)
         else:
-            new_x = None
+            new_x = self.enter_stage(i1, drain_busy_before, n)
+            if isinstance(new_x, Record):
+                self.enter_record(new_x)
+            elif new_x is not None:
+                self.read_drain_slot(new_x)
 
         # stage I0
         new_i0 = None
@@ -550,7 +584,10 @@ class FbdModel:
                 beat.lost = True
             else:
                 new_i0 = beat
-        self.pipe = [new_i0, i0, new_x, x, m] + self.pipe[4:-1]
+        if self.grade:
+            self.pipe = [new_i0, i0, new_k, k, x, m, c]
+        else:
+            self.pipe = [new_i0, i0, new_x, x, m, c]
 
         # counters, then the write that wins over them
         for i in range(5):
@@ -559,6 +596,17 @@ class FbdModel:
         if perform and self.h_we:
             self.write_register(self.h_addr, self.h_wdata, n, drain_busy_before)
         self.ackc = ackc_next
+
+    def enter_stage(self, i1, drain_busy_before, edge):
+        """The record in I1 or, when I1 is empty during a drain, the next drain slot."""
+        if i1 is not None:
+            self.hash_record(i1)
+            if drain_busy_before and i1.nonzero:
+                self.drain_record_seen = True
+            return i1
+        if drain_busy_before:
+            return self.next_drain_slot(edge)
+        return None
 
     # register master, driving for cfg edge m
     def master_step(self, m, in_reset):
@@ -741,10 +789,10 @@ class FbdModel:
 
     # judging
     def clk_judge_from(self):
-        return self.first_rst_low + 3
+        return self.first_rst_low + self.reset_stages + 1
 
     def gate_judge_from(self):
-        return self.first_rst_low + 2
+        return self.first_rst_low + self.reset_stages
 
     def cfg_judge_from(self):
         return self.first_cfg_rst_low + 3

@@ -17,7 +17,8 @@ from fbd_model import (REG_ID, REG_THRESH, REG_AGGRESSOR, REG_SEED, REG_ACTIVE, 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 OUT = os.path.join(ROOT, "tests", "cases")
 CLK_PS = fm.CLK_PS
-LATENCY = fm.LATENCY
+GRADE = False
+GRADE_CLK_PS = 1000
 GENERATOR = "model/gen_cases.py"
 
 MAGIC = 0xFBD00002
@@ -27,9 +28,6 @@ CFG_LINES = 8192
 EXP_LINES = 65536
 CXP_LINES = 16384
 GAT_LINES = 65536
-
-# gated clocks in the low bits of a gat line, rounded up to whole hex digits with one bit spare
-GATE_FIELD = 4 * ((len(fm.GATES) + 4) // 4)
 
 # cfg_clk rising edge in ps after a clk rising edge at 1,250 ps: mid-cycle, just after, just before, early, late
 PHASES = (625, 10, 1240, 310, 940)
@@ -117,7 +115,7 @@ class Case:
     def __init__(self, name, seed, rst_edges=8, cfg_rst_edges=6, offset=None, cfg_ps=fm.CFG_PS):
         self.name = name
         self.rng = random.Random(seed)
-        self.m = fm.FbdModel(CLK_PS, LATENCY)
+        self.m = fm.FbdModel(CLK_PS, GRADE)
         self.m.cfg_ps = cfg_ps
         self.per_cfg = cfg_ps // CLK_PS
         if offset is None:
@@ -130,7 +128,9 @@ class Case:
         self.m.set_rst(1 + rst_edges, 1)
         self.m.set_cfg_rst(0, 0)
         self.m.set_cfg_rst(cfg_rst_edges, 1)
-        self.cursor = 1 + rst_edges + 130
+        # last edge of the table clear after rst_n rises at j (j + 129 in A0)
+        self.clear_end = 127 + self.m.reset_stages
+        self.cursor = 1 + rst_edges + self.clear_end + 1
         self.window = (0, 0)
         self.planned = []
 
@@ -252,7 +252,7 @@ class Case:
         self.cfg_rst_pulse(c, 4)
         self.m.set_phase(c + 2, offset)
         end = self.rst_pulse(k, 4)
-        self.cursor = max(end + 130, int(self.m.cfg_time(c + 6) // self.m.clk_ps) + 2)
+        self.cursor = max(end + self.clear_end + 1, int(self.m.cfg_time(c + 6) // self.m.clk_ps) + 2)
 
     # output
     def finish(self, tail=40):
@@ -347,12 +347,14 @@ def write_case(case, end, note):
             previous = sample
 
     # gated clocks that pulse, as changes, from the first edge in reset
+    # gates in the low bits, rounded up to whole hex digits with one bit spare
+    field = 4 * ((len(m.gates) + 4) // 4)
     gat_lines = []
     previous = None
     for n in range(m.gate_judge_from(), end + 1):
         mask = m.gate_loads[n]
         if mask != previous:
-            gat_lines.append(hexline((n << GATE_FIELD) | mask, GATE_FIELD // 4 + 6))
+            gat_lines.append(hexline((n << field) | mask, field // 4 + 6))
             previous = mask
 
     for lines, limit, what in ((clk_lines, CLK_LINES, "clk"), (cfg_lines, CFG_LINES, "cfg"),
@@ -526,8 +528,47 @@ def case_forward():
     case.read_all(list(REG_COUNTER))
     case.drain(7, 0)
     case.drain(7, 1)
+    if GRADE:
+        zero_between_keys(case)
     case.drain(7, 0)
     return case, "same-set records 1 to 6 apart and write, gap, same-set record patterns"
+
+
+def twin_keys(memory, row, column, seeds=(0, 0, 0)):
+    """A second record whose row, column and cluster keys differ from the first and share its three sets."""
+    first = fm.table_keys(memory, row, column)
+    target = [set_index(first[t], seeds[t]) for t in range(3)]
+    for other in range(256):
+        for other_row in range(4096):
+            keys = fm.table_keys(other, other_row, 0)
+            if set_index(keys[0], seeds[0]) != target[0]:
+                continue
+            for other_column in range(256):
+                keys = fm.table_keys(other, other_row, other_column)
+                if all(keys[t] != first[t] and set_index(keys[t], seeds[t]) == target[t] for t in range(3)):
+                    return other, other_row, other_column
+    raise ValueError("no twin keys")
+
+
+def zero_between_keys(case):
+    """A record of K2, a zero-vector beat of K1 in the same sets, then a record of K1.
+
+    A row threshold of 2 gives K1's record class 4 if it merges into K2's entry.
+    """
+    case.write(REG_THRESH, 0x00000002)
+    case.sync()
+    for memory, row, column in ((0x31, 0x2C4, 0x5B), (0x32, 0x813, 0xE6)):
+        second = twin_keys(memory, row, column)
+        case.record(*second, element=3, polarity=1, vector=bits(7, 8))
+        case.zero(memory, row, column, element=3, polarity=1)
+        case.record(memory, row, column, element=3, polarity=1, vector=bits(70))
+        case.gap(6)
+        case.record(*second, element=3, polarity=1, vector=bits(9))
+        case.zero(memory, row, column, element=4, polarity=1, tlast=0)
+        case.gap(1)
+        case.record(memory, row, column, element=3, polarity=1, vector=bits(71))
+        case.gap(10)
+    case.read_all([REG_COUNTER[0], REG_COUNTER[2]])
 
 
 def fill_and_overflow(case, table, memory, target, rng):
@@ -826,7 +867,46 @@ def case_seeds():
         case.read_all(list(REG_SEED) + list(REG_ACTIVE) + [REG_STATUS])
     case.drain(7, 1)
     case.read_all(list(REG_SEED) + list(REG_ACTIVE) + [REG_STATUS])
+    if GRADE:
+        switch_window(case)
     return case, "seed writes in traffic, blocked and successful seed switches, seed writes at the switch edge"
+
+
+def switch_window(case):
+    """One record accepted at each edge from five before to one after the last slot's load into K.
+
+    Each record is followed by one of its key, so under a row threshold of 2 the second record is of
+    class 4 only when both found the same entry.  The next clear of every table drains both records'
+    entries.  A record accepted two edges before would hold I1 at that edge and delay the last slot.
+    """
+    slots = 3 * fm.SETS * fm.WAYS
+    case.write(REG_THRESH, 0x00000002)
+    case.sync()
+    for index, offset in enumerate((-5, -4, -3, -1, 0, 1)):
+        old = case.m.seed_active[0]
+        seed = 0x9A0000 + 0x10F3 * (index + 1)
+        memory = 0x60 + index
+        row = 0
+        while set_index((memory << 12) | row, old) == set_index((memory << 12) | row, seed):
+            row += 1
+        case.write(REG_SEED[0], seed)
+        case.sync()
+        access, edge = case.exact(1, REG_DRAIN, drain_word(7, 1))
+
+        # a record that holds I1 at a slot edge moves the last slot one edge on
+        last = edge + slots + (1 if offset <= -3 else 0)
+        case.record(memory, row, 0x5C, element=1, polarity=0, vector=bits(offset + 20), at=last + offset)
+        pair = case.record(memory, row, 0x5C, element=1, polarity=0, vector=bits(offset + 40),
+                           at=last + offset + 12)
+        case.cursor = last + offset + 13
+        case.settle()
+        case.m.run_clk(pair.edge + case.m.latency)
+        switch = [e for e in case.m.log if e[0] == "drain_end" and e[1] > edge][0][1]
+        if switch != last or pair.entries[0].count != 2:
+            raise RuntimeError("seeds: last slot at %d, not %d, or record pair apart" % (switch, last))
+        case.read_all([REG_SEED[0], REG_ACTIVE[0], REG_STATUS])
+    case.drain(7, 1)
+    case.read_all([REG_ACTIVE[0], REG_STATUS, REG_COUNTER[1]])
 
 
 def populate(case, count, rng, memories=4):
@@ -897,9 +977,25 @@ def case_drain():
         case.settle()
         case.read_all([REG_COUNTER[1], REG_STATUS])
     case.drain(7, 0)
-    case.drain(7, 1)
+    if GRADE:
+        clear_after_one_set(case)
+    else:
+        case.drain(7, 1)
     case.drain(7, 0)
     return case, "drains of every table set, with and without clear, against traffic"
+
+
+def clear_after_one_set(case):
+    """Records of one row set up to the edge before the DRAIN write is performed, so the first slots follow them."""
+    case.sync()
+    case.gap(10)
+    access, edge = case.exact(1, REG_DRAIN, drain_word(7, 1))
+    rows = rows_in_set(7, 37, count=4)
+    for n in range(edge - 12, edge):
+        case.record(7, rows[n % 4], 0x20 + n % 3, n % 8, 0, bits(n % 144), at=n)
+    case.cursor = edge
+    case.settle()
+    case.read_all([REG_COUNTER[1], REG_STATUS])
 
 
 def case_regs():
@@ -960,8 +1056,8 @@ def case_regs():
         for d in range(-3, 4):
             case.gap(20)
             access, edge = case.exact(1 if kind == "write" else 0, REG_COUNTER[0], 1000 + d)
-            case.record(1, 1, 1, 0, 0, 1, at=edge - LATENCY + 1 + d)
-            case.record(1, 2, 1, 0, 0, 1, at=edge - LATENCY + 2 + d)
+            case.record(1, 1, 1, 0, 0, 1, at=edge - case.m.latency + 1 + d)
+            case.record(1, 2, 1, 0, 0, 1, at=edge - case.m.latency + 2 + d)
             case.cursor = edge + 12
             case.sync()
             case.read(REG_COUNTER[0])
@@ -970,7 +1066,7 @@ def case_regs():
     for d in range(-2, 3):
         case.gap(20)
         access, edge = case.exact(1, REG_COUNTER[2], 500 + d)
-        case.record(250, full_row, 17, 0, 0, 1, at=edge - LATENCY + 1 + d)
+        case.record(250, full_row, 17, 0, 0, 1, at=edge - case.m.latency + 1 + d)
         case.cursor = edge + 12
         case.sync()
         case.read(REG_COUNTER[2])
@@ -1003,12 +1099,13 @@ def crossing_resets(case, we, addr, rng, values):
         k = case.perform_edge(c) - 3 + offset
         length = 4 + (i % 3)
         end = case.rst_pulse(k, length)
-        for n in range(max(case.cursor, k - 6), k + 2):
+        for n in range(max(case.cursor, k - 6), k + case.m.reset_stages):
             case.record(rng.randrange(4), rng.randrange(256), rng.randrange(64), 0, 0, 1, at=n)
-        case.record(2, 2, 2, 0, 0, 1, at=end + 129)
-        case.record(rng.randrange(4), rng.randrange(256), rng.randrange(64), 0, 1, 3, at=end + 130)
-        case.record(rng.randrange(4), rng.randrange(256), rng.randrange(64), 1, 1, 5, at=end + 131)
-        case.cursor = end + 132
+        first = end + case.clear_end + 1
+        case.record(2, 2, 2, 0, 0, 1, at=first - 1)
+        case.record(rng.randrange(4), rng.randrange(256), rng.randrange(64), 0, 1, 3, at=first)
+        case.record(rng.randrange(4), rng.randrange(256), rng.randrange(64), 1, 1, 5, at=first + 1)
+        case.cursor = first + 2
         case.read(addr)
         case.sync()
 
@@ -1019,7 +1116,24 @@ def case_rst_clk():
         if i:
             case.restart(phase(offset))
         rst_clk_sequence(case)
+    if GRADE:
+        reset_under_valid(case)
     return case, "rst_n against register transfers, traffic and drains, at every cfg_clk phase"
+
+
+def reset_under_valid(case):
+    """rst_n at its minimum length with a beat at every edge until after the first accepted one."""
+    case.settle()
+    case.write(REG_COUNTER[0], 0)
+    case.sync()
+    k = case.cursor + 10
+    end = case.rst_pulse(k, fm.RESET_MIN_EDGES)
+    first = end + case.clear_end + 1
+    for n in range(case.cursor, first + 16):
+        case.record(n >> 12 & 0xFF, n & 0xFFF, n & 0xFF, n % 8, n & 1, bits(n % 144, (n + 5) % 144), at=n)
+    case.cursor = first + 16
+    case.gap(10)
+    case.read_all([REG_COUNTER[0]])
 
 
 def rst_clk_sequence(case):
@@ -1037,10 +1151,11 @@ def rst_clk_sequence(case):
         case.record(rng.randrange(4), rng.randrange(256), rng.randrange(64), 0, 0, 1, at=n)
     end = case.rst_pulse(k, 4)
     case.write(REG_THRESH, 0x00000202, start=case.cfg_after(end + 60))
-    case.record(0, 0, 0, 0, 0, 1, at=end + 129)
-    case.record(0, 0, 0, 0, 0, 1, at=end + 130)
-    case.record(0, 0, 0, 0, 0, 1, at=end + 131)
-    case.cursor = end + 132
+    first = end + case.clear_end + 1
+    case.record(0, 0, 0, 0, 0, 1, at=first - 1)
+    case.record(0, 0, 0, 0, 0, 1, at=first)
+    case.record(0, 0, 0, 0, 0, 1, at=first + 1)
+    case.cursor = first + 2
     case.read_all()
     case.drain(7, 0)
 
@@ -1057,7 +1172,7 @@ def rst_clk_sequence(case):
         access, edge = case.exact(1, REG_THRESH, 0x00050505, hold=12)
         k = case.perform_edge(access.start + 3) + offset
         end = case.rst_pulse(k, 4 + offset % 5)
-        case.cursor = end + 131
+        case.cursor = end + case.clear_end + 2
         case.read(REG_THRESH)
         case.read(REG_COUNTER[0])
         case.sync()
@@ -1070,7 +1185,7 @@ def rst_clk_sequence(case):
     start = case.cursor
     populate(case, 100, rng)
     end = case.rst_pulse(start + 50, 9)
-    case.cursor = max(case.cursor, end + 129)
+    case.cursor = max(case.cursor, end + case.clear_end)
     populate(case, 50, rng)
     case.read_all()
     case.drain(7, 0)
@@ -1113,7 +1228,7 @@ def rst_cfg_sequence(case):
         case.sync()
         case.gap(10)
         end = case.rst_pulse(case.cursor, 4 + i % 2)
-        first = end + 130
+        first = end + case.clear_end + 1
         if i < 6:
             access = case.write(REG_COUNTER[0], 0x1000 + i, start=case.cfg_after(end + 30))
         else:
@@ -1170,7 +1285,7 @@ def rst_both_sequence(case):
         k = case.perform_edge(c) - 3 + rst_shift
         rst_end = case.rst_pulse(max(k, case.cursor), rst_len)
         case.cfg_rst_pulse(c + cfg_shift, cfg_len)
-        case.cursor = max(case.cursor, rst_end + 129)
+        case.cursor = max(case.cursor, rst_end + case.clear_end)
         case.record(3, 3, 3, 0, 0, 1)
         case.record(3, 3, 3, 1, 0, 1)
         case.read(REG_THRESH, start=case.cfg_after(rst_end + 20))
@@ -1306,11 +1421,11 @@ def case_drift():
         access, edge = case.exact(we, REG_THRESH if we else REG_COUNTER[0], 0x00030303 + offset)
         k = case.perform_edge(access.start) - 3 + offset
         end = case.rst_pulse(k, fm.RESET_MIN_EDGES)
-        for n in range(k - 6, k + 2):
+        for n in range(k - 6, k + case.m.reset_stages):
             case.record(*rng.choice(keys), element=0, polarity=0, vector=1, at=n)
-        for n in range(end + 129, end + 132):
+        for n in range(end + case.clear_end, end + case.clear_end + 3):
             case.record(*rng.choice(keys), element=1, polarity=1, vector=3, at=n)
-        case.cursor = end + 132
+        case.cursor = end + case.clear_end + 3
         case.read(REG_THRESH)
 
     def rst_cfg(offset):
@@ -1331,7 +1446,7 @@ def case_drift():
         k = case.perform_edge(start) - 3 + rst_shift
         end = case.rst_pulse(max(k, case.cursor), fm.RESET_MIN_EDGES)
         case.cfg_rst_pulse(start + cfg_shift, fm.RESET_MIN_EDGES)
-        case.cursor = max(case.cursor, end + 129)
+        case.cursor = max(case.cursor, end + case.clear_end)
         case.record(3, 3, 3, 0, 0, 1)
         case.record(3, 3, 3, 1, 0, 1)
         case.read(REG_THRESH, start=case.cfg_after(end + 20))
@@ -1379,26 +1494,35 @@ CASES = [case_workload, case_forward, case_overflow, case_classify, case_seeds, 
 
 def write_gates():
     """One clock gate a line, in bit order, with the instance names that its path contains."""
+    gates = fm.GRADE_GATES if GRADE else fm.GATES
+    instances = fm.GRADE_GATE_INSTANCES if GRADE else fm.GATE_INSTANCES
     with open(os.path.join(OUT, "gates.txt"), "w") as f:
         f.write("// generated by %s from model/fbd_model.py: clock gates from bit 0 of the gat lines\n"
                 % GENERATOR)
-        for name in fm.GATES:
-            f.write(" ".join((name,) + fm.GATE_INSTANCES[name]) + "\n")
+        for name in gates:
+            f.write(" ".join((name,) + instances[name]) + "\n")
 
 
 def main():
-    global OUT, CLK_PS, LATENCY, GENERATOR
+    global OUT, CLK_PS, GRADE, GENERATOR
     parser = argparse.ArgumentParser(description="write the bench vectors of whinchat_fbd")
-    parser.add_argument("--clk-ps", type=int, default=fm.CLK_PS, help="clk period in ps")
-    parser.add_argument("--latency", type=int, default=fm.LATENCY, help="record to event, in clk cycles")
+    parser.add_argument("--grade", action="store_true",
+                        help="the 1 GHz grade (stage K, reset copies, its gate list), clk at %d ps" % GRADE_CLK_PS)
+    parser.add_argument("--clk-ps", type=int, help="clk period in ps")
     parser.add_argument("--out", default=OUT, help="folder of the vector set")
     parser.add_argument("names", nargs="*", help="runs to write, all by default")
     args = parser.parse_args()
     OUT = os.path.abspath(args.out)
-    CLK_PS = args.clk_ps
-    LATENCY = args.latency
-    if (CLK_PS, LATENCY) != (fm.CLK_PS, fm.LATENCY):
-        GENERATOR = "model/gen_cases.py --clk-ps %d --latency %d" % (CLK_PS, LATENCY)
+    GRADE = args.grade
+    if args.clk_ps is not None:
+        CLK_PS = args.clk_ps
+    elif GRADE:
+        CLK_PS = GRADE_CLK_PS
+    options = ["--grade"] if GRADE else []
+    if args.clk_ps is not None:
+        options.append("--clk-ps %d" % args.clk_ps)
+    if options:
+        GENERATOR = " ".join(["model/gen_cases.py"] + options)
     os.makedirs(OUT, exist_ok=True)
     write_gates()
     for build in CASES:

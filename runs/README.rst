@@ -244,6 +244,15 @@ Area is standard cells, taps and SRAMs as ``report_design_area`` gives it.
      -
      - 60.47% utilization, 18,195 cells, 1.5% SLVT
      - 1ghz-trial-1.rst
+   * - bench-3
+     - 1 GHz grade: its own RTL (stage K, latency 8) against the grade's vector set from the model's grade option; twelve runs pass, coverage 100%, mutants pass with survivor 100 (an SRAM read enable, not visible at the ports), G1, G4, G5 and G6 cases in the set
+     -
+     -
+     -
+     -
+     -
+     -
+     - bench-3.rst
    * - signoff-6, A0
      - ``make signoff`` of release 1.2 from a clean clone of e6371d4 with the lock compared: GDS and final netlists equal to signoff-5's, SIGNOFF PASS, own checks, floorplan check and views passed, release run passed
      - +134.6 (sign-off, func)

@@ -11,7 +11,7 @@ The block is delivered in two revisions.
 A0 is closed on the base figures of the specification and B0 is A0 after a hold and transition ECO made on A0's routed database, signed off with 10 ps of hold uncertainty and 160 ps of data transition.
 In run signoff-6, `make signoff` from a clean clone of commit e6371d4 with the locked limits compared, both revisions gave `SIGNOFF PASS` in both modes at SS, TT and FF, and passed the project's own checks and the floorplan check; B0 also passed the ECO check, and the views of both read back with the sign-off slacks.
 `signoff run --release` then gave `SIGNOFF PASS` on both (`runs/signoff-6.rst`).
-A 1 GHz speed grade, `whinchat_fbd_1ghz`, is planned and not yet built: its placement trial of the present RTL met 1.0 ns by only +1.4 ps with ideal clocks (`runs/1ghz-trial-1.rst`), so its plan changes the RTL (*Release 1.2*).
+A 1 GHz speed grade, `whinchat_fbd_1ghz`, is being built from its own RTL in `rtl/1ghz/` (stage K added, latency 8), which passes its bench on the grade's vector set (`runs/bench-3.rst`); its layout is not yet built or signed off.
 
 The RTL is frozen as of commit 23d2a9a, the RTL of every routed run; B0 changes no RTL and no test, and releases 1.1 and 1.2 changed no RTL and nothing that the A0 and B0 layouts are built from.
 The outline is frozen too: the floorplan stage takes the core of 128.304 x 79.92 um that 54% starting utilization gave at RTL freeze.
@@ -66,8 +66,8 @@ Mutant 90 still survives the main bench at a release (see below).
 Open and known weak:
 
 - The 1 GHz grade is planned, not built. Its trial placed the present RTL at +1.4 ps of setup slack at SS with ideal clocks, after repair had added 2,252 buffers, with 10 hold endpoints short of 10 ps at FF and one data net at 188.0 ps (1ghz-trial-1); the plan changes the RTL for every group under 50 ps and sets latency 8.
-- The tests that the review rows G1 to G9 name exist only once the grade's RTL and vectors do.
-- The model places extra latency between stages F and O until the grade's stage K is modelled, and the gating testbench judges from one edge before the bench's first judged edge, which holds for the grade only because its reset copies move both edges by one.
+- The grade's RTL and vectors exist and pass (bench-3), with the cases of review rows G1, G4, G5 and G6; the rows that name layout runs (G2, G3, G7 to G9) wait for the grade's flow. Mutant 100 of the grade's draw (an SRAM read enable held at 1) survives because it changes no port output.
+- The gating testbench judges from one edge before the bench's first judged edge, which holds for the grade only because its reset copies move both edges by one.
 - Mutant 90 (the stage C clock-gate enable of `u_row_table` stuck at 1) changes nothing at the ports, so the main bench can't catch it, and it survives at a release (19 of 20 control mutants caught). The gating testbench catches it, but it binds a probe to the clock-gate cells, and a bench that counts at a release may not reach inside the design: with the probe in the main bench the design check of `signoff run` fails (bench-1). The gated clocks are therefore compared on the RTL only, and neither at a release nor on the netlists, where the gate-level runs write every cell out as logic.
 - The bench has no delays, so a `cfg_clk` phase matters only by the `clk` interval that its edges fall in. The five fixed phases give the same outcome as any other phase in the same interval, and the `drift` run visits the phases on a 2 ps grid.
 - Hold at FF is thin in both revisions: +3.0 ps in A0 and +3.1 ps in B0, each with its own uncertainty.
@@ -105,7 +105,7 @@ The project needs these tools on the PATH: the `signoff` command (the project's 
 | `make release` | `signoff run --release` on both revisions, once `make signoff` has built them |
 | `make views` | hand-off views of A0 and B0 in `build/views/a0/` and `build/views/b0/`: GDS, abstract LEF, netlist, SPEF, stand-alone constraints of both modes, and a Liberty timing model for SS, TT and FF, each corner written in an OpenROAD session of its own; then `make views-check` reads them in OpenSTA against the sign-off slacks |
 | `make exceptions-report` | the endpoints under each timing exception, by group |
-| `make bench-1ghz` | the 1 GHz grade's testbench runs on the RTL with the 1,000 ps vector set |
+| `make bench-1ghz` | the 1 GHz grade's testbench runs on the grade's RTL with the 1,000 ps vector set |
 | `make 1ghz-place`, `make 1ghz-early` | the grade's placement trial into `build/1ghz/` and `signoff run --early` on it (also `1ghz-synth`, `1ghz-check-floorplan`, `1ghz-layout-image`, `1ghz-ir-drop`) |
 | `make ci` | everything that CI runs |
 
