@@ -72,7 +72,12 @@ set start_utilization [expr {100 * $start_area / ($core_width * $core_height)}]
 set aspect [expr {$core_width / $core_height}]
 puts [format "outline: core %.2f x %.2f um, aspect %.3f, utilization at the start %.2f%%" \
   $core_width $core_height $aspect $start_utilization]
-check {abs($start_utilization - 54.0) <= 0.5} "utilization at the start is $start_utilization%, not 54%"
+# the 1 GHz grade keeps A0's outline with more cells in it, so its plan gives another start
+set planned_utilization 54.0
+if { [info exists ::env(START_UTILIZATION)] } {
+  set planned_utilization $::env(START_UTILIZATION)
+}
+check {abs($start_utilization - $planned_utilization) <= 0.5} "utilization at the start is $start_utilization%, not $planned_utilization%"
 check {abs($aspect - 1.6) <= 0.05} "core aspect is $aspect, not 1.6"
 
 # placed utilization and threshold voltages

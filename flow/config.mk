@@ -3,7 +3,9 @@ export DESIGN_NICKNAME = whinchat_fbd
 export PLATFORM        = asap7
 
 # project root comes from Makefile.flow, since ORFS runs in its own folder
-export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.v $(PROJECT_ROOT)/rtl/*.sv))
+# a build that names its own file list (SYNTH_FILES, from its design description) gets it in
+# that order, and every other build gets every file in rtl/
+export VERILOG_FILES = $(if $(SYNTH_FILES),$(SYNTH_FILES),$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.v $(PROJECT_ROOT)/rtl/*.sv)))
 export SDC_FILE      = $(FUNC_SDC)
 
 export VERILOG_TOP_PARAMS = $(if $(WAYS),WAYS $(WAYS))

@@ -253,6 +253,15 @@ Area is standard cells, taps and SRAMs as ``report_design_area`` gives it.
      -
      -
      - bench-3.rst
+   * - 1ghz-trial-2
+     - 1 GHz grade: its own RTL placed at 1,000 ps, three runs; the merge reworked so that the hit is the last select (loop +172.7 ps), and placement repaired with a 50 ps margin; every group at about 50 ps or more with ideal clocks
+     - +50.6 (ideal clocks)
+     - 0.0
+     - -3.0 (FF, ideal clocks, not repaired)
+     -
+     -
+     - 61.70% utilization, 18,929 cells, 1.3% SLVT
+     - 1ghz-trial-2.rst
    * - signoff-6, A0
      - ``make signoff`` of release 1.2 from a clean clone of e6371d4 with the lock compared: GDS and final netlists equal to signoff-5's, SIGNOFF PASS, own checks, floorplan check and views passed, release run passed
      - +134.6 (sign-off, func)

@@ -20,6 +20,34 @@ set groups {
   }
 }
 
+# the 1 GHz grade adds registers of its own to the groups, from a list that only it reads
+if { $revision == "1ghz" } {
+  set grade_list [file dirname [info script]]/exception_groups_1ghz.tcl
+  if { [info exists ::env(EXCEPTION_GROUPS)] } {
+    set grade_list $::env(EXCEPTION_GROUPS)
+  }
+  if { ![file readable $grade_list] } {
+    puts "FAIL: cannot read $grade_list"
+    exit 2
+  }
+  source $grade_list
+  foreach {grade_from grade_to grade_named} $grade_groups {
+    set merged {}
+    set found 0
+    foreach {group_from group_to list} $groups {
+      if { $group_from == $grade_from && $group_to == $grade_to } {
+        lappend list {*}$grade_named
+        set found 1
+      }
+      lappend merged $group_from $group_to $list
+    }
+    if { !$found } {
+      lappend merged $grade_from $grade_to $grade_named
+    }
+    set groups $merged
+  }
+}
+
 # registers that the reasons name as the only launch points of a crossing
 set launches {
   {cfg_clk} {clk}     {^u_cfg_port\.(xreq|we_hold|addr_hold\[[0-9]+\]|wdata_hold\[[0-9]+\])[$]}

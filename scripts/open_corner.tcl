@@ -7,13 +7,15 @@ foreach name {CHECK_DB CHECK_CORNER CHECK_MODE CHECK_WORK PLATFORM_DIR} {
 set check_db $::env(CHECK_DB)
 set corner $::env(CHECK_CORNER)
 set mode $::env(CHECK_MODE)
-# B0 is checked against its own constraints, 10 ps of hold uncertainty and 160 ps of transition
+# B0 and the 1 GHz grade are checked against their own constraints, 10 ps of hold
+# uncertainty and 160 ps of transition
 set revision [expr {[info exists ::env(CHECK_REVISION)] ? $::env(CHECK_REVISION) : "a0"}]
-if { $revision ni {a0 b0} } {
+set sdc_stems {a0 whinchat_fbd b0 whinchat_fbd_b0 1ghz whinchat_fbd_1ghz}
+if { ![dict exists $sdc_stems $revision] } {
   puts "FAIL: revision $revision is unknown"
   exit 2
 }
-set sdc_stem [expr {$revision == "b0" ? "whinchat_fbd_b0" : "whinchat_fbd"}]
+set sdc_stem [dict get $sdc_stems $revision]
 set sdc_file [file dirname [info script]]/../constraints/${sdc_stem}_$mode.sdc
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 if { $corner ni {SS TT FF} || $mode ni {func shift} } {

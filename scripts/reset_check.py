@@ -35,7 +35,11 @@ def check_icarus(work):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--rtl", default=str(ROOT / "rtl"), help="folder of the RTL files named in design.json")
+    parser.add_argument("--design", default=str(ROOT / "design.json"), help="design description with the RTL files")
+    parser.add_argument("--rtl", help="folder that holds the RTL files, in place of the paths that the description gives")
+    parser.add_argument("--reset-edges", type=int, default=2,
+                        help="clk edges from the first that samples rst_n low to the one that clears the control flip-flops")
+    parser.add_argument("--clk-ps", type=int, default=1250)
     parser.add_argument("--work", default=str(ROOT / "build/checks/reset"))
     arguments = parser.parse_args()
     work = Path(arguments.work)
@@ -44,11 +48,17 @@ def main():
     cell_models = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/verilog/stdcell"
     icg_model = cell_models / "asap7sc7p5t_SEQ_RVT_TT_220101.v"
 
+    design_file = Path(arguments.design)
     try:
-        design = json.loads((ROOT / "design.json").read_text())
-        sources = [Path(arguments.rtl) / Path(name).name for name in design["files"]]
-    except (OSError, KeyError, ValueError) as error:
-        fail(f"cannot read the RTL list of design.json: {error}")
+        design = json.loads(design_file.read_text())
+        if arguments.rtl:
+            sources = [Path(arguments.rtl) / Path(name).name for name in design["files"]]
+        else:
+            sources = [ROOT / name for name in design["files"]]
+    except (OSError, KeyError, TypeError, ValueError) as error:
+        fail(f"cannot read the RTL list of {design_file.name}: {error}")
+    if not sources:
+        fail(f"{design_file.name} lists no RTL files")
     for path in sources + [ROOT / "sim/fakeregfile_128x64.v", icg_model]:
         if not path.is_file():
             fail(f"cannot read {path}")
@@ -58,7 +68,7 @@ def main():
         + [str(path) for path in sources] + [str(ROOT / "sim/fakeregfile_128x64.v"), str(icg_model)],
         work / "iverilog.log", 600)
     log = work / "vvp.log"
-    run(["vvp", "-n", str(binary)], log, 600)
+    run(["vvp", "-n", str(binary), f"+reset_edges={arguments.reset_edges}", f"+clk_ps={arguments.clk_ps}"], log, 600)
 
     result = None
     unknown_lines = []
@@ -77,7 +87,7 @@ def main():
         print(line)
 
     clk_checks, cfg_checks, unknown, events, records, acknowledged = map(int, result[:6])
-    summary = (f"{clk_checks} clk and {cfg_checks} cfg_clk cycles checked from two edges after reset, "
+    summary = (f"{clk_checks} clk and {cfg_checks} cfg_clk cycles checked from {arguments.reset_edges} edges after reset, "
                f"{events} of {records} events, register read {'acknowledged' if acknowledged else 'not acknowledged'}")
     if unknown:
         fail(f"{unknown} X or Z samples on m_axis_tvalid, m_axis_tlast, cfg_ack or scan_out; {summary}")

@@ -42,8 +42,15 @@ module reset_tb;
         .scan_out(scan_out)
     );
 
-    // 800 MHz and 100 MHz, cfg_clk edges 3.3 ns off the clk grid
-    always #0.625 clk = ~clk;
+    // clk at 800 MHz unless +clk_ps gives its period, cfg_clk at 100 MHz 3.3 ns off the clk grid
+    integer clk_ps = 1250;
+    real clk_half = 0.625;
+
+    initial begin
+        if ($value$plusargs("clk_ps=%d", clk_ps))
+            clk_half = clk_ps / 2000.0;
+        forever #(clk_half) clk = ~clk;
+    end
 
     initial begin
         #3.3;
@@ -70,14 +77,20 @@ module reset_tb;
         #2 cfg_rst_n = 1'b1;
     end
 
-    // control outputs, checked mid-cycle from two edges after the first that samples the reset low
+    // control outputs, checked mid-cycle from the edge that clears the control flip-flops,
+    // two edges after the first that samples the reset low unless +reset_edges gives another count
+    integer reset_edges = 2;
     integer clk_checks = 0;
     integer cfg_checks = 0;
     integer unknown = 0;
     integer events = 0;
 
+    initial
+        if (!$value$plusargs("reset_edges=%d", reset_edges))
+            reset_edges = 2;
+
     always @(negedge clk) begin
-        if (clk_edges >= 3) begin
+        if (clk_edges >= reset_edges + 1) begin
             clk_checks = clk_checks + 1;
             if (^{m_axis_tvalid, m_axis_tlast, scan_out} === 1'bx) begin
                 unknown = unknown + 1;

@@ -4,11 +4,12 @@ patience = 3
 
 [vars]
 stage = "final"
+build = "build/1ghz"
 
 [files]
-synth = "build/1ghz/flow/synth.v"
-odb = "build/1ghz/flow/$stage.odb"
-gds = "build/1ghz/flow/final.gds"
+synth = "$build/flow/synth.v"
+odb = "$build/flow/$stage.odb"
+gds = "$build/flow/final.gds"
 
 [[extra_bench]]
 top = "whinchat_fbd_gating_tb"

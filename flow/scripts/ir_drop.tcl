@@ -1,5 +1,9 @@
 source [file dirname [info script]]/open_design.tcl
-open_stage $build_dir/detail_place.odb
+set stage detail_place
+if { [info exists ::env(IR_DROP_STAGE)] } {
+  set stage $::env(IR_DROP_STAGE)
+}
+open_stage $build_dir/$stage.odb
 estimate_parasitics -placement
 
 # the platform's RC table stops at M7 and the solver refuses M8 and M9 without a

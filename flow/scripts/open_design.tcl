@@ -77,6 +77,12 @@ if { [info exists ::env(REPAIR_SLEW_MARGIN)] } {
   set ::repair_slew_margin $::env(REPAIR_SLEW_MARGIN)
 }
 
+# a closing slew repair after timing repair, only where the build asks for it
+set ::repair_design_last 0
+if { [info exists ::env(REPAIR_DESIGN_LAST)] && $::env(REPAIR_DESIGN_LAST) } {
+  set ::repair_design_last 1
+}
+
 # repair after the tree, at SS and FF with both corners loaded
 # A0's data nets are held to 150 ps, under the 160 ps that the next sign-off revision sets,
 # and the SRAM inputs to the 10 ps of hold uncertainty that it sets there
@@ -86,6 +92,9 @@ proc repair_clocked {} {
   repair_design -slew_margin $::repair_slew_margin -verbose
   repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
   repair_timing -hold -hold_margin 10 -verbose
+  if { $::repair_design_last } {
+    repair_design -slew_margin $::repair_slew_margin -verbose
+  }
 }
 
 proc open_stage { db_file } {

@@ -93,7 +93,16 @@ module fbd_table #(
     wire [WAYS-1:0]      drain_select;
     wire [61*WAYS-1:0]   way_body;
     wire [8*WAYS-1:0]    merged_count;
-    wire [6*WAYS-1:0]    merged_bits;
+    wire [WAYS-1:0]      grows;
+    wire [6*WAYS-1:0]    way_bits;
+
+    // counts and bit maxima of the entries held in M, C and W, shared by all ways
+    wire [7:0] m_raised = m_count + {7'd0, ~&m_count};
+    wire [7:0] c_raised = c_entry[42:35] + {7'd0, ~&c_entry[42:35]};
+    wire [7:0] w_raised = w_body[39:32] + {7'd0, ~&w_body[39:32]};
+    wire       m_grows = m_bits > x_bits;
+    wire       c_grows = c_entry[5:0] > x_bits;
+    wire       w_grows = w_body[5:0] > x_bits;
 
     genvar way;
     generate
@@ -131,12 +140,15 @@ module fbd_table #(
             assign drain_select[way] = x_drain_way == NUMBER;
             assign way_body[61*way +: 61] = {valid, fields};
 
-            // merged entry of this way, ready beside the tag compare
-            wire [7:0] count = fields[39:32];
-            wire [5:0] bits = fields[5:0];
+            // merged count and bits of this way, worked out on each source before the forward select
+            wire [7:0] sram_count = word[42:35];
+            wire [5:0] sram_bits = word[5:0];
+            wire [7:0] sram_raised = sram_count + {7'd0, ~&sram_count};
+            wire       sram_grows = sram_bits > x_bits;
 
-            assign merged_count[8*way +: 8] = count + {7'd0, ~&count};
-            assign merged_bits[6*way +: 6] = (bits > x_bits) ? bits : x_bits;
+            assign merged_count[8*way +: 8] = ({8{from_sram}} & sram_raised) | ({8{from_m}} & m_raised) | ({8{from_c}} & c_raised) | ({8{from_w}} & w_raised);
+            assign grows[way] = (from_sram & sram_grows) | (from_m & m_grows) | (from_c & c_grows) | (from_w & w_grows);
+            assign way_bits[6*way +: 6] = fields[5:0];
         end
     endgenerate
 
@@ -199,6 +211,21 @@ module fbd_table #(
     wire [WAYS-1:0] chosen = take | (victim & {WAYS{allocate}});
     wire            stored = use_short | (use_normal & (hit_any | found));
 
+    // count and bits of a record that hits or allocates, with the hit as the last select
+    // A record that overflows gets the allocation values too, which nothing reads because it is not stored.
+    wire [WAYS-1:0] raise = hit & grows;
+    reg  [7:0]      normal_count;
+    reg  [5:0]      normal_bits;
+
+    always @* begin
+        normal_count = {7'd0, ~hit_any};
+        normal_bits = {6{~|raise}} & x_bits;
+        for (index = 0; index < WAYS; index = index + 1) begin
+            normal_count = normal_count | ({8{hit[index]}} & merged_count[8*index +: 8]);
+            normal_bits = normal_bits | ({6{raise[index]}} & way_bits[6*index +: 6]);
+        end
+    end
+
     // same-key merge from the M register
     wire [7:0] short_count = m_count + {7'd0, ~&m_count};
     wire [5:0] short_bits = (m_bits > x_bits) ? m_bits : x_bits;
@@ -215,15 +242,13 @@ module fbd_table #(
     always @* begin
         drained = 61'd0;
         next_way = ({2{use_short}} & m_way) | ({2{x_drain}} & x_drain_way) | ({2{use_normal}} & (hit_any ? hit_way : victim_way));
-        next_count = {7'd0, allocate} | ({8{use_short}} & short_count);
-        next_bits = ({6{allocate}} & x_bits) | ({6{use_short}} & short_bits);
+        next_count = ({8{use_normal}} & normal_count) | ({8{use_short}} & short_count);
+        next_bits = ({6{use_normal}} & normal_bits) | ({6{use_short}} & short_bits);
         next_position = ({16{x_rec}} & x_fold) | ({16{use_short}} & m_position);
         next_polarity = ({2{x_rec}} & record_polarity) | ({2{use_short}} & m_polarity);
         next_element = ({8{x_rec}} & record_element) | ({8{use_short}} & m_element);
         for (index = 0; index < WAYS; index = index + 1) begin
             drained = drained | ({61{drain_select[index]}} & way_body[61*index +: 61]);
-            next_count = next_count | ({8{take[index]}} & merged_count[8*index +: 8]);
-            next_bits = next_bits | ({6{take[index]}} & merged_bits[6*index +: 6]);
             next_position = next_position | ({16{take[index]}} & way_body[61*index+16 +: 16]);
             next_polarity = next_polarity | ({2{take[index]}} & way_body[61*index+14 +: 2]);
             next_element = next_element | ({8{take[index]}} & way_body[61*index+6 +: 8]);
