@@ -262,6 +262,15 @@ Area is standard cells, taps and SRAMs as ``report_design_area`` gives it.
      -
      - 61.70% utilization, 18,929 cells, 1.3% SLVT
      - 1ghz-trial-2.rst
+   * - 1ghz-cts-1
+     - 1 GHz grade: clock tree on 1ghz-trial-2 run C; SRAM clock 64 to 70 ps ahead of the registers at SS, port registers within 5.8 ps of the mean, fail stream +115.1 ps; the flow's own report caught a flow-only scan_en path into the cfg_clk registers, whose setup check the grade's constraints now drop in the flow
+     - -109.1 (flow-only scan_en path); -1.4 otherwise
+     - -8,805.6
+     - +4.7 (FF, 10 ps uncertainty)
+     -
+     -
+     - 64% utilization
+     - 1ghz-cts-1.rst
    * - signoff-6, A0
      - ``make signoff`` of release 1.2 from a clean clone of e6371d4 with the lock compared: GDS and final netlists equal to signoff-5's, SIGNOFF PASS, own checks, floorplan check and views passed, release run passed
      - +134.6 (sign-off, func)
