@@ -88,13 +88,28 @@ proc exception_words { args } {
 }
 
 # exceptions, one command a line
+# the else branch of the test of SCAN_EN_FREE holds what only the flow reads, which sign-off never sees
 set exceptions {}
 set line_number 0
+set scan_en_test 0
+set flow_only 0
 set file [open $sdc_file]
 foreach line [split [read $file] "\n"] {
   incr line_number
   set text [string trim $line]
+  if { [regexp {^if .*SCAN_EN_FREE} $text] } {
+    set scan_en_test 1
+  } elseif { $scan_en_test && $text == "\} else \{" } {
+    set flow_only 1
+  } elseif { $text == "\}" } {
+    set scan_en_test 0
+    set flow_only 0
+  }
   if { ![regexp {^(set_\w+)} $text -> command] || $command ni $exception_commands } {
+    continue
+  }
+  if { $flow_only } {
+    puts "$label: line $line_number, $text: flow only, where SCAN_EN_FREE leaves scan_en free, not read by sign-off"
     continue
   }
   if { ![info complete $text] || [string index $text end] == "\\" } {
