@@ -106,7 +106,9 @@ The plan of the 1 GHz grade (implementation plan, section *1 GHz speed grade*, w
 The plan was then changed as each row says.
 The last column names the run that covers each case, in the grade's vector set or on its layout.
 The runs of G1, G4, G5 and G6 are in the grade's set and pass on the grade's RTL (run bench-3), and each was seen to fail on a copy of the reference model with the fault put in.
-The others are runs of the grade's flow, whose records name them.
+The others are runs of the grade's flow.
+Stage K kept +75.5 ps at placement (G9, run 1ghz-trial-2), the fail stream +115.1 ps after the tree (G2, run 1ghz-cts-1), the exception report named the new registers in A0's groups on the global-route database (G7), and the floorplan check with A0's die box passed on the placed database (G8).
+G3 is judged on the routed database.
 
 .. list-table::
    :header-rows: 1

@@ -545,6 +545,11 @@ With the compare gone, nothing checks a wrong flag, so the bits that select this
 
 For the SRAM read path the merged entry is worked out for each way beside the tag compare (saturating count, masks, maximum bits), and the hit selects one of the four, so that only a select follows the compare.
 That takes 265 ps of cells after the hit on A0's worst read path down to about 110 ps, for four copies of the small merge per table.
+The first placement of the grade's RTL (run 1ghz-trial-2, run A) still put 380 ps after the tag compare, because the record's new count and bits were selected through the term that no way hits, which waits for all four compares.
+The grade therefore raises the count and compares the bits of every source (the SRAM word of each way, and the entries held in M, C and W) before the forward select, and makes the hit the last select: the hit way's raised count or 1, and the hit way's bits where they are the larger or the record's.
+A record that overflows gets the values of an allocation, which nothing reads because it is not stored.
+That took the merge loop from +83.6 ps to +172.7 ps at placement.
+The 20-bit tag compare itself stays at about 360 ps, because ABC maps it as a chain of OR gates: it takes every register and SRAM output as arriving at 0 ps, so it recovers area on the compares that start at the SRAM's 240 ps read.
 
 Counters, reset and clock gates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -594,6 +599,9 @@ The grade has no ECO after it, so its flow repairs to the B0 guard band directly
 Routing added up to 36 ps to nets that the first B0 round had repaired to 140 ps, so the grade repairs data nets to 123 ps (``REPAIR_SLEW_MARGIN`` = 23) in every repair.
 Every repair ends with ``repair_design``, because the trial left one net at 188.0 ps, a BUFx24 that timing repair had inserted after the slew repair, and a repair after global route is added before detailed routing.
 Run 1ghz-trial-1 used a margin of 15 and is not repeated for this.
+Placement repair keeps 50 ps of setup slack on every path (``PLACE_SETUP_MARGIN``), the 5% that the budgets above leave for the tree and routing, and it reached that by resizing 7 cells and adding 3 buffers (run 1ghz-trial-2, run C).
+The flow leaves ``scan_en`` free so that shift paths get hold repair, and in the grade the 1.0 ns crossing bound then holds ``scan_en`` into the ``cfg_clk`` registers to 200 ps after its 500 ps of input delay (109 ps short after the tree, run 1ghz-cts-1).
+That path exists only in the flow, because sign-off holds ``scan_en`` at 0 in func and runs both clocks at 10 ns in shift, so the grade's functional constraints drop its setup check in the flow's branch only.
 Hold is repaired at SS and FF with the 10 ps of uncertainty and the flow's 10 ps margin at every repair after the clock tree, SRAM inputs included, and the project's B0 preview check is run on the grade's routed database, where any data net over 160 ps or hold endpoint short of 10 ps fails the flow.
 The B0 ECO added 198 cells for the same guard band on A0, so hold buffers are expected at about 3.5% of cell area against A0's 2.40% and the limit of 8%.
 

@@ -271,6 +271,15 @@ Area is standard cells, taps and SRAMs as ``report_design_area`` gives it.
      -
      - 64% utilization
      - 1ghz-cts-1.rst
+   * - 1ghz-route-1
+     - 1 GHz grade: global route without overflow, detailed route, final and a first sign-off: 26 of 29 checks pass, one setup endpoint at -1.7 ps, three data nets between 160 and 170.5 ps, and no record row yet; the ECO stage mends the rest
+     - -1.7 (sign-off, func)
+     - -1.7
+     - +6.7 (FF, 10 ps uncertainty)
+     - 0
+     - 0
+     - 63.81% utilization, 3,092.5 of standard cells, 1.7% SLVT
+     - 1ghz-route-1.rst
    * - signoff-6, A0
      - ``make signoff`` of release 1.2 from a clean clone of e6371d4 with the lock compared: GDS and final netlists equal to signoff-5's, SIGNOFF PASS, own checks, floorplan check and views passed, release run passed
      - +134.6 (sign-off, func)

@@ -3,13 +3,14 @@ design = "design_1ghz.json"
 patience = 3
 
 [vars]
-stage = "final"
 build = "build/1ghz"
 
+# the grade is signed off on the result of its setup ECO on the routed database, which
+# resizes cells only, so equivalence compares it with the synthesized netlist
 [files]
 synth = "$build/flow/synth.v"
-odb = "$build/flow/$stage.odb"
-gds = "$build/flow/final.gds"
+odb = "$build/eco/final.odb"
+gds = "$build/eco/final.gds"
 
 [[extra_bench]]
 top = "whinchat_fbd_gating_tb"

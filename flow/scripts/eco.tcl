@@ -262,6 +262,16 @@ foreach item [slow_nets $slew_target] {
 }
 puts "eco: [llength $fixes] nets over $slew_target ps buffered with [expr {$fix_index}] buffers"
 
+# setup, where the build asks for it
+# the 1 GHz grade has no revision after it, so its last setup misses are mended here, by resizing
+# and threshold-voltage swaps only, which keep every wire but those of the changed cells
+# the extracted parasitics stay, and the platform's wire values only let repair judge its moves
+if { [info exists ::env(ECO_SETUP_MARGIN)] } {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
+    -skip_buffer_removal -verbose
+}
+
 # hold
 # hold is repaired at both corners against the 10 ps of uncertainty, with 3 ps to spare
 # for the difference between this session's parasitics and the sign-off extraction

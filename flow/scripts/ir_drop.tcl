@@ -1,9 +1,9 @@
 source [file dirname [info script]]/open_design.tcl
-set stage detail_place
-if { [info exists ::env(IR_DROP_STAGE)] } {
-  set stage $::env(IR_DROP_STAGE)
+set ir_drop_db $build_dir/detail_place.odb
+if { [info exists ::env(IR_DROP_DB)] } {
+  set ir_drop_db $::env(IR_DROP_DB)
 }
-open_stage $build_dir/$stage.odb
+open_stage $ir_drop_db
 estimate_parasitics -placement
 
 # the platform's RC table stops at M7 and the solver refuses M8 and M9 without a
