@@ -192,8 +192,10 @@ An integrator of the grade must allow for the differences below.
      - ``whinchat_fbd_1ghz_func.sdc``, ``whinchat_fbd_1ghz_shift.sdc``
    * - database, views
      - ``build/flow/``, ``build/eco/``; ``build/views/a0/``, ``build/views/b0/``
-     - ``build/1ghz/flow/``; ``build/views/1ghz/``
+     - ``build/1ghz/eco/final.odb`` (the routed database after its ECO); ``build/views/1ghz/``
 
 The port budgets are the same in nanoseconds as A0's, and the hold uncertainty and transition limits are those of B0.
 The drain and seed rules move from stage X to stage K as the interface document's section *1 GHz speed grade* gives, and a driver that counts edges from a register access must use those counts.
 The port flip-flops of the fail stream are on the free ``clk`` in the grade, so the block draws clock power on every cycle, with or without traffic.
+In run 1ghz-signoff-1 the mean ``clk`` arrival at the grade's registers was 270.6 ps at SS, 198.3 ps at TT and 157.8 ps at FF, and the ``cfg_clk`` arrival 64.7 ps at SS.
+``make 1ghz-views`` writes the grade's views into ``build/views/1ghz/`` with the files of the table above, and ``make 1ghz-views-check`` read them back within 0.2 ps of the grade's sign-off slacks in that run.

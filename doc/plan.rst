@@ -602,6 +602,9 @@ Run 1ghz-trial-1 used a margin of 15 and is not repeated for this.
 Placement repair keeps 50 ps of setup slack on every path (``PLACE_SETUP_MARGIN``), the 5% that the budgets above leave for the tree and routing, and it reached that by resizing 7 cells and adding 3 buffers (run 1ghz-trial-2, run C).
 The flow leaves ``scan_en`` free so that shift paths get hold repair, and in the grade the 1.0 ns crossing bound then holds ``scan_en`` into the ``cfg_clk`` registers to 200 ps after its 500 ps of input delay (109 ps short after the tree, run 1ghz-cts-1).
 That path exists only in the flow, because sign-off holds ``scan_en`` at 0 in func and runs both clocks at 10 ns in shift, so the grade's functional constraints drop its setup check in the flow's branch only.
+Routing still took three data nets from 123 ps to between 160 and 170.5 ps, and one path from X to M ended 1.7 ps short (run 1ghz-route-1).
+The grade therefore signs off the result of one round of the ECO script on its routed database, the script that makes B0, with a setup step of its own that resizes cells and swaps their threshold voltage but adds no buffer.
+In run 1ghz-signoff-1 that round swapped 16 cells and buffered the 11 nets over 140 ps with 14 buffers, for +3.4 ps of setup and no net over 160 ps.
 Hold is repaired at SS and FF with the 10 ps of uncertainty and the flow's 10 ps margin at every repair after the clock tree, SRAM inputs included, and the project's B0 preview check is run on the grade's routed database, where any data net over 160 ps or hold endpoint short of 10 ps fails the flow.
 The B0 ECO added 198 cells for the same guard band on A0, so hold buffers are expected at about 3.5% of cell area against A0's 2.40% and the limit of 8%.
 

@@ -280,6 +280,15 @@ Area is standard cells, taps and SRAMs as ``report_design_area`` gives it.
      - 0
      - 63.81% utilization, 3,092.5 of standard cells, 1.7% SLVT
      - 1ghz-route-1.rst
+   * - 1ghz-signoff-1
+     - 1 GHz grade: one round of the ECO script with a setup step (16 cells resized to another threshold voltage, 14 buffers on 11 nets over 140 ps), then SIGNOFF PASS with the lock compared, own checks, floorplan check with A0's die box, IR drop and exception report passed; figures recorded
+     - +3.4 (sign-off, func)
+     - 0.0
+     - +6.5 (FF, 10 ps uncertainty)
+     - 0
+     - 0
+     - 63.85% utilization, 3,096.1 of standard cells, 1.8% SLVT, 14 cells added
+     - 1ghz-signoff-1.rst
    * - signoff-6, A0
      - ``make signoff`` of release 1.2 from a clean clone of e6371d4 with the lock compared: GDS and final netlists equal to signoff-5's, SIGNOFF PASS, own checks, floorplan check and views passed, release run passed
      - +134.6 (sign-off, func)

@@ -16,6 +16,23 @@ whinchat_fbd,setup_slack_ns,0.134631
 whinchat_fbd,synth_cells,16562
 whinchat_fbd,timed_endpoints,9742
 whinchat_fbd,wire_length_um,241131
+whinchat_fbd_1ghz,bench_cycles,8446
+whinchat_fbd_1ghz,bench_latency_cycles,8
+whinchat_fbd_1ghz,bench_records_per_cycle,1
+whinchat_fbd_1ghz,cell_area_um2,3096.14
+whinchat_fbd_1ghz,core_area_um2,10254.1
+whinchat_fbd_1ghz,die_area_um2,11172.2
+whinchat_fbd_1ghz,excepted_endpoints,1476
+whinchat_fbd_1ghz,exceptions,14
+whinchat_fbd_1ghz,hold_slack_ns,0.006542
+whinchat_fbd_1ghz,latency_spread_cycles,0
+whinchat_fbd_1ghz,max_delays_ns,1
+whinchat_fbd_1ghz,period_ns,1
+whinchat_fbd_1ghz,power_mw,113.027
+whinchat_fbd_1ghz,setup_slack_ns,0.003368
+whinchat_fbd_1ghz,synth_cells,17405
+whinchat_fbd_1ghz,timed_endpoints,10780
+whinchat_fbd_1ghz,wire_length_um,234440
 whinchat_fbd_b0,bench_cycles,8270
 whinchat_fbd_b0,bench_latency_cycles,7
 whinchat_fbd_b0,bench_records_per_cycle,1

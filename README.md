@@ -11,43 +11,55 @@ The block is delivered in two revisions.
 A0 is closed on the base figures of the specification and B0 is A0 after a hold and transition ECO made on A0's routed database, signed off with 10 ps of hold uncertainty and 160 ps of data transition.
 In run signoff-6, `make signoff` from a clean clone of commit e6371d4 with the locked limits compared, both revisions gave `SIGNOFF PASS` in both modes at SS, TT and FF, and passed the project's own checks and the floorplan check; B0 also passed the ECO check, and the views of both read back with the sign-off slacks.
 `signoff run --release` then gave `SIGNOFF PASS` on both (`runs/signoff-6.rst`).
-A 1 GHz speed grade, `whinchat_fbd_1ghz`, is being built from its own RTL in `rtl/1ghz/` (stage K added, latency 8), which passes its bench on the grade's vector set (`runs/bench-3.rst`); its layout is not yet built or signed off.
+A 1 GHz speed grade, `whinchat_fbd_1ghz`, is built from its own RTL in `rtl/1ghz/` (stage K added, latency 8) through the same flow to GDS on A0's outline, pins and SRAM placement.
+It gave `SIGNOFF PASS` with the locked limits compared in run 1ghz-signoff-1, on the database of its ECO stage, and passed the project's own checks there; it has not yet been through a clean `make signoff` and `make release`, so it is not released (*1 GHz speed grade* below).
 
-The RTL is frozen as of commit 23d2a9a, the RTL of every routed run; B0 changes no RTL and no test, and releases 1.1 and 1.2 changed no RTL and nothing that the A0 and B0 layouts are built from.
+The RTL of A0 and B0 is frozen as of commit 23d2a9a, the RTL of every routed run of theirs; B0 changes no RTL and no test, releases 1.1 and 1.2 changed no RTL and nothing that the A0 and B0 layouts are built from, and the grade's RTL is a set of copies in `rtl/1ghz/` that leaves `rtl/` as it is.
 The outline is frozen too: the floorplan stage takes the core of 128.304 x 79.92 um that 54% starting utilization gave at RTL freeze.
 
 ## Targets and results
 
-Figures are those of `signoff run` and of the project's own checks in run signoff-6 (commit e6371d4), on each revision's final database with extracted parasitics.
+Figures are those of `signoff run` and of the project's own checks in run signoff-6 (commit e6371d4) for A0 and B0, and in run 1ghz-signoff-1 for the grade, on each final database with extracted parasitics.
+The grade's limits are those of B0 at a period of 1.0 ns: setup uncertainty 40 ps, hold uncertainty 10 ps, data-net transition 160 ps.
 
-| target | limit | A0 | B0 |
-|---|---|---|---|
-| throughput | 1 record per cycle | 1.0 (bench `+test=workload`) | 1.0 |
-| latency, equal for every record | at most 9 cycles | 7 in every run | 7 in every run |
-| mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 (19 of 20 without the gating testbench, as at a release) | the same |
-| RTL coverage | 90% of lines and branches | 100% and 100% | the same |
-| gate-level runs | every run on both netlists | 24 of 24 items (12 runs) | 24 of 24 items |
-| standard cells | planned 17,000, ceiling 34,000, synthesized at most 51,000 | 16,562 synthesized, 19,744 placed | 19,942 placed |
-| die area | 11,060 to 11,180 um² | 11,172.2 um² | 11,172.2 um² (frozen) |
-| starting utilization | 54% | 53.99% (`make check-floorplan`) | as A0 |
-| setup slack at SS, func | 0 ps or better | +134.6 ps | +139.5 ps |
-| hold slack at FF, func and shift | 0 ps or better | +3.0 ps at 5 ps uncertainty | +3.1 ps at 10 ps uncertainty |
-| data-net transition, every corner and mode | 250 ps (A0), 160 ps (B0) | 197.8 ps at FF | 157.6 ps at SS |
-| clock-net transition, every corner and mode | at most 100 ps | 79.4 ps at SS (`make checks`) | 80.1 ps at SS |
-| register clock slew at TT | at most 60 ps | 54.2 ps | 55.0 ps |
-| port register skew at SS | at most 62.5 ps | 18.9 ps | 18.6 ps |
-| SRAM clock lead at SS | about 60 ps | 52.5 to 58.4 ps (`make checks`) | 52.5 to 58.1 ps (tree frozen) |
-| routing, DRC and LVS | no violation | 0 | 0 |
-| static IR drop | at most 2% per rail | 1.08% (SRAM power from the Liberty, an estimate) | 1.08% |
-| power on the bench workload at TT | none | 89.7 mW (an estimate, as above) | 89.8 mW |
-| SLVT share | at most 25% of cells | 1.9% (`make checks`) | 1.8% |
-| hold-buffer area | under 8% of cell area | 2.40% (`make checks`) | 2.38% |
-| utilization, final | at most 70% | 62.29% (`make checks`) | 62.79% |
-| ECO cells added | at most 3% of A0's 19,756 instances (592) | | 198 (190 in round 1, 8 in round 2) |
-| ECO cells resized or moved | at most 5% (987), none by more than 2 um | | 0 (`make check-eco`) |
-| clock tree and SRAMs | frozen | | unchanged (`make check-eco`) |
-| equivalence to A0's final netlist | proved | | 6 of 6 items |
-| lock | the project's limits equal the locked ones | passed | passed |
+| target | limit | A0 | B0 | 1 GHz grade |
+|---|---|---|---|---|
+| throughput | 1 record per cycle | 1.0 (bench `+test=workload`) | 1.0 | 1.0 |
+| latency, equal for every record | at most 9 cycles | 7 in every run | 7 in every run | 8 in every run |
+| mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 (19 of 20 without the gating testbench, as at a release) | the same | 30 of 30, 19 of 20 (18 of 20 without the gating testbench) |
+| RTL coverage | 90% of lines and branches | 100% and 100% | the same | 100% and 100% |
+| gate-level runs | every run on both netlists | 24 of 24 items (12 runs) | 24 of 24 items | 24 of 24 items |
+| standard cells | planned 17,000, ceiling 34,000, synthesized at most 51,000 | 16,562 synthesized, 19,744 placed | 19,942 placed | 17,405 synthesized, 20,898 placed |
+| die area | 11,060 to 11,180 um² | 11,172.2 um² | 11,172.2 um² (frozen) | 11,172.2 um² (A0's outline) |
+| starting utilization | 54% | 53.99% (`make check-floorplan`) | as A0 | 54.89% (planned 55% in A0's outline) |
+| setup slack at SS, func | 0 ps or better | +134.6 ps | +139.5 ps | +3.4 ps at 1.0 ns |
+| hold slack at FF, func and shift | 0 ps or better | +3.0 ps at 5 ps uncertainty | +3.1 ps at 10 ps uncertainty | +6.5 ps at 10 ps uncertainty |
+| data-net transition, every corner and mode | 250 ps (A0), 160 ps (B0) | 197.8 ps at FF | 157.6 ps at SS | 148.8 ps at SS (limit 160 ps) |
+| clock-net transition, every corner and mode | at most 100 ps | 79.4 ps at SS (`make checks`) | 80.1 ps at SS | 79.3 ps at SS |
+| register clock slew at TT | at most 60 ps | 54.2 ps | 55.0 ps | 45.0 ps |
+| port register skew at SS | at most 62.5 ps | 18.9 ps | 18.6 ps | 11.1 ps (limit 50 ps) |
+| SRAM clock lead at SS | about 60 ps | 52.5 to 58.4 ps (`make checks`) | 52.5 to 58.1 ps (tree frozen) | 60.4 to 65.2 ps (`make 1ghz-checks`) |
+| routing, DRC and LVS | no violation | 0 | 0 | 0 |
+| static IR drop | at most 2% per rail | 1.08% (SRAM power from the Liberty, an estimate) | 1.08% | 1.34% at 3.125 mW per SRAM (an estimate) |
+| power on the bench workload at TT | none | 89.7 mW (an estimate, as above) | 89.8 mW | 113.0 mW (an estimate) |
+| SLVT share | at most 25% of cells | 1.9% (`make checks`) | 1.8% | 1.8% |
+| hold-buffer area | under 8% of cell area | 2.40% (`make checks`) | 2.38% | 2.96% |
+| utilization, final | at most 70% | 62.29% (`make checks`) | 62.79% | 63.85% |
+| ECO cells added | at most 3% of A0's 19,756 instances (592) | | 198 (190 in round 1, 8 in round 2) | 14 in the grade's own ECO round |
+| ECO cells resized or moved | at most 5% (987), none by more than 2 um | | 0 (`make check-eco`) | 16 resized (threshold voltage), 0 moved |
+| clock tree and SRAMs | frozen | | unchanged (`make check-eco`) | kept in its ECO |
+| equivalence to A0's final netlist | proved | | 6 of 6 items | to its own synthesized netlist: 6 of 6 items |
+| lock | the project's limits equal the locked ones | passed | passed | passed |
+
+## 1 GHz speed grade
+
+The grade `whinchat_fbd_1ghz` is the same block with `clk` at 1.0 ns, built from its own RTL through the same stages to GDS on A0's outline, pins, SRAM placement and power grid, and signed off with its own configuration and locked limits.
+It is not released yet: it has been signed off from the build of this checkout, not from a clean `make signoff`, and `make signoff` and `make release` do not cover it yet.
+
+- RTL: the six units that change are copies in `rtl/1ghz/` listed by `design_1ghz.json` beside the unchanged units of `rtl/`. Stage K between I1 and X holds the keys, the hashed sets and the count of twelve 12-bit ingress groups, so the latency is 8 cycles; drain slots and the seed switch act at K; the hit on the way forwarded from M comes from the registered key flag, and the hit is the last select of the merge; counters count in two 16-bit halves; each unit takes its reset from a register of its own, which moves every `rst_n` time one edge later; the fail stream's port flip-flops are on the free clock (bench-3, 1ghz-trial-2). The visible differences are in the interface document's section *1 GHz speed grade* and the integration notes.
+- Verification: the reference model's grade option writes `tests/cases/1000ps` with the cases of review rows G1, G4, G5 and G6, and the grade's bench, gating testbench, mutants and coverage run in CI beside A0's (bench-3).
+- Layout: placement with 50 ps of setup margin (1ghz-trial-2), the clock tree (1ghz-cts-1), routing without overflow or DRC (1ghz-route-1), and one round of the ECO script, which swapped the threshold voltage of 16 cells for the last 1.7 ps of setup and buffered 11 nets that routing took over 140 ps (1ghz-signoff-1).
+- Sign-off: `SIGNOFF PASS` with 29 checks passed, the lock compared and the record matched, the project's checks, the floorplan check with A0's die box, the flow's IR drop (1.66% on VDD at 3.125 mW per SRAM) and the exception report with the grade's new registers named (1ghz-signoff-1). The figures are recorded in `runs/signoff.csv`.
 
 ## Release 1.2
 
@@ -65,8 +77,9 @@ Mutant 90 still survives the main bench at a release (see below).
 
 Open and known weak:
 
-- The 1 GHz grade is planned, not built. Its trial placed the present RTL at +1.4 ps of setup slack at SS with ideal clocks, after repair had added 2,252 buffers, with 10 hold endpoints short of 10 ps at FF and one data net at 188.0 ps (1ghz-trial-1); the plan changes the RTL for every group under 50 ps and sets latency 8.
-- The grade's RTL and vectors exist and pass (bench-3), with the cases of review rows G1, G4, G5 and G6; the rows that name layout runs (G2, G3, G7 to G9) wait for the grade's flow. Mutant 100 of the grade's draw (an SRAM read enable held at 1) survives because it changes no port output.
+- The 1 GHz grade is signed off from this checkout's build only: `make signoff` does not yet build it beside A0 and B0, and `make release` has not run on it. Its setup slack at SS is +3.4 ps, after its ECO.
+- Mutant 100 of the grade's draw (the row SRAMs' read enable held at 1) survives every bench, because it changes no port output.
+- ABC maps the grade's 20-bit tag compares as chains of OR gates (about 360 ps), because it times every SRAM output from 0 ps; the path from X to M is the grade's worst after routing.
 - The gating testbench judges from one edge before the bench's first judged edge, which holds for the grade only because its reset copies move both edges by one.
 - Mutant 90 (the stage C clock-gate enable of `u_row_table` stuck at 1) changes nothing at the ports, so the main bench can't catch it, and it survives at a release (19 of 20 control mutants caught). The gating testbench catches it, but it binds a probe to the clock-gate cells, and a bench that counts at a release may not reach inside the design: with the probe in the main bench the design check of `signoff run` fails (bench-1). The gated clocks are therefore compared on the RTL only, and neither at a release nor on the netlists, where the gate-level runs write every cell out as logic.
 - The bench has no delays, so a `cfg_clk` phase matters only by the `clk` interval that its edges fall in. The five fixed phases give the same outcome as any other phase in the same interval, and the `drift` run visits the phases on a 2 ps grid.
@@ -106,7 +119,9 @@ The project needs these tools on the PATH: the `signoff` command (the project's 
 | `make views` | hand-off views of A0 and B0 in `build/views/a0/` and `build/views/b0/`: GDS, abstract LEF, netlist, SPEF, stand-alone constraints of both modes, and a Liberty timing model for SS, TT and FF, each corner written in an OpenROAD session of its own; then `make views-check` reads them in OpenSTA against the sign-off slacks |
 | `make exceptions-report` | the endpoints under each timing exception, by group |
 | `make bench-1ghz` | the 1 GHz grade's testbench runs on the grade's RTL with the 1,000 ps vector set |
-| `make 1ghz-place`, `make 1ghz-early` | the grade's placement trial into `build/1ghz/` and `signoff run --early` on it (also `1ghz-synth`, `1ghz-check-floorplan`, `1ghz-layout-image`, `1ghz-ir-drop`) |
+| `make 1ghz-place`, `make 1ghz-early` | the grade's placement into `build/1ghz/` and `signoff run --early` on it (also `1ghz-synth`, `1ghz-layout-image`) |
+| `make 1ghz-route`, `make 1ghz-eco` | the grade's clock tree, routing and GDS, then its ECO round, whose database is the one signed off |
+| `make 1ghz-signoff` | the grade to its ECO, then `signoff run` on it, `1ghz-checks`, `1ghz-check-floorplan`, `1ghz-ir-drop`, `1ghz-exceptions-report`, and its hand-off views in `build/views/1ghz/` with `1ghz-views-check` |
 | `make ci` | everything that CI runs |
 
 The test command is `make ci`, which `.ci/run` calls.
