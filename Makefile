@@ -56,21 +56,30 @@ ci:
 # every result from the sources to GDS, A0 and then B0 by the ECO, then the sign-off command on both,
 # the project's own checks, the floorplan check and the ECO check, and the hand-off views of both.
 # A0's sign-off and checks run beside the ECO, and B0's beside A0's views, each into a log of its own.
+# The 1 GHz grade's chain (1ghz-signoff) runs beside all of it into a log of its own. Every session
+# holds its pinned thread count in the pool of Makefile.flow, so that together they use no more
+# threads than the machine has cores.
 SIGNOFF_LOGS := build/signoff/logs
 
-signoff: final
+signoff:
 	@mkdir -p $(SIGNOFF_LOGS); status=0; \
-	$(MAKE) --no-print-directory signoff-a0 > $(SIGNOFF_LOGS)/a0.log 2>&1 & a0=$$!; \
-	$(MAKE) --no-print-directory eco > $(SIGNOFF_LOGS)/eco.log 2>&1 || status=1; \
-	wait $$a0 || status=1; \
-	cat $(SIGNOFF_LOGS)/eco.log $(SIGNOFF_LOGS)/a0.log; \
+	$(MAKE) --no-print-directory 1ghz-signoff > $(SIGNOFF_LOGS)/1ghz.log 2>&1 & grade=$$!; \
+	$(MAKE) --no-print-directory final || status=1; \
 	if [ $$status -eq 0 ]; then \
-	  $(MAKE) --no-print-directory views-a0 > $(SIGNOFF_LOGS)/views_a0.log 2>&1 & views=$$!; \
-	  $(MAKE) --no-print-directory signoff-b0 > $(SIGNOFF_LOGS)/b0.log 2>&1 || status=1; \
-	  wait $$views || status=1; \
-	  cat $(SIGNOFF_LOGS)/b0.log $(SIGNOFF_LOGS)/views_a0.log; \
-	  $(MAKE) --no-print-directory views || status=1; \
+	  $(MAKE) --no-print-directory signoff-a0 > $(SIGNOFF_LOGS)/a0.log 2>&1 & a0=$$!; \
+	  $(MAKE) --no-print-directory eco > $(SIGNOFF_LOGS)/eco.log 2>&1 || status=1; \
+	  wait $$a0 || status=1; \
+	  cat $(SIGNOFF_LOGS)/eco.log $(SIGNOFF_LOGS)/a0.log; \
+	  if [ $$status -eq 0 ]; then \
+	    $(MAKE) --no-print-directory views-a0 > $(SIGNOFF_LOGS)/views_a0.log 2>&1 & views=$$!; \
+	    $(MAKE) --no-print-directory signoff-b0 > $(SIGNOFF_LOGS)/b0.log 2>&1 || status=1; \
+	    wait $$views || status=1; \
+	    cat $(SIGNOFF_LOGS)/b0.log $(SIGNOFF_LOGS)/views_a0.log; \
+	    $(MAKE) --no-print-directory views || status=1; \
+	  fi; \
 	fi; \
+	wait $$grade || { status=1; echo "signoff: the 1 GHz grade's chain failed"; }; \
+	cat $(SIGNOFF_LOGS)/1ghz.log; \
 	echo "signoff: make signoff ended with status $$status"; \
 	exit $$status
 
@@ -92,17 +101,26 @@ signoff-b0: eco
 	exit $$status
 
 signoff-command:
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/full
+	$(call pool,$(SIGNOFF_CORES),signoff-a0) signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/full
 
 signoff-command-b0:
-	signoff run $(CONFIG_B0) -j $(SIGNOFF_CORES) --out build/signoff/b0
+	$(call pool,$(SIGNOFF_CORES),signoff-b0) signoff run $(CONFIG_B0) -j $(SIGNOFF_CORES) --out build/signoff/b0
 
-# the release bars on both revisions, once make signoff has built them
+# the release bars on A0, B0 and the 1 GHz grade, once make signoff has built them, side by side
+# with RELEASE_CORES each
+RELEASE_CORES ?= 5
 release:
-	@status=0; \
-	signoff run $(CONFIG) --release -j $(SIGNOFF_CORES) --out build/signoff/release_a0 || status=1; \
-	signoff run $(CONFIG_B0) --release -j $(SIGNOFF_CORES) --out build/signoff/release_b0 || status=1; \
+	@mkdir -p build/signoff; status=0; \
+	$(call pool,$(RELEASE_CORES),release-a0) signoff run $(CONFIG) --release -j $(RELEASE_CORES) \
+	  --out build/signoff/release_a0 > build/signoff/release_a0.log 2>&1 & a0=$$!; \
+	$(call pool,$(RELEASE_CORES),release-b0) signoff run $(CONFIG_B0) --release -j $(RELEASE_CORES) \
+	  --out build/signoff/release_b0 > build/signoff/release_b0.log 2>&1 & b0=$$!; \
+	$(call pool,$(RELEASE_CORES),release-1ghz) signoff run $(CONFIG_1GHZ) -D build=$(GRADE_1GHZ_HOME) --release \
+	  -j $(RELEASE_CORES) --out build/signoff/release_1ghz > build/signoff/release_1ghz.log 2>&1 & grade=$$!; \
+	wait $$a0 || status=1; wait $$b0 || status=1; wait $$grade || status=1; \
+	cat build/signoff/release_a0.log build/signoff/release_b0.log build/signoff/release_1ghz.log; \
 	exit $$status
 
 clean:
-	rm -rf build/signoff build/flow build/eco build/orfs build/cases_check build/checks build/views build/1ghz
+	rm -rf build/signoff build/flow build/eco build/orfs build/cases_check build/checks build/views build/1ghz \
+		build/threads

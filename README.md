@@ -114,8 +114,8 @@ The project needs these tools on the PATH: the `signoff` command (the project's 
 | `make checks` | the project's own checks (scan shift, four-state reset, clock-net transition, skew, SLVT share, hold-buffer area, utilization, B0 preview) on A0, or on B0 with `CHECKS_DB=build/eco/final.odb CHECKS_REVISION=b0` |
 | `make eco` | B0: the hold and transition ECO on A0's routed database, into `build/eco/` |
 | `make check-eco` | the ECO's moves, frozen cells and budget against A0 |
-| `make signoff` | A0 and B0 to GDS, then `signoff run` on both, the project's own checks, the floorplan check and the ECO check, and the hand-off views of both |
-| `make release` | `signoff run --release` on both revisions, once `make signoff` has built them |
+| `make signoff` | A0 and B0 to GDS, then `signoff run` on both, the project's own checks, the floorplan check and the ECO check, and the hand-off views of both; beside them `make 1ghz-signoff`, the whole chain of the 1 GHz grade |
+| `make release` | `signoff run --release` on A0, B0 and the 1 GHz grade, once `make signoff` has built them |
 | `make views` | hand-off views of A0 and B0 in `build/views/a0/` and `build/views/b0/`: GDS, abstract LEF, netlist, SPEF, stand-alone constraints of both modes, and a Liberty timing model for SS, TT and FF, each corner written in an OpenROAD session of its own; then `make views-check` reads them in OpenSTA against the sign-off slacks |
 | `make exceptions-report` | the endpoints under each timing exception, by group |
 | `make bench-1ghz` | the 1 GHz grade's testbench runs on the grade's RTL with the 1,000 ps vector set |
@@ -126,6 +126,10 @@ The project needs these tools on the PATH: the `signoff` command (the project's 
 
 The test command is `make ci`, which `.ci/run` calls.
 Build results go to `build/`, which may be a link to a cache folder.
+
+Every stage runs at a pinned thread count, since the placer and the router repeat their results exactly only at a fixed count: 4 threads for A0's and B0's stages and 12 for detailed routing and the ECO, 3 for the grade's stages and 12 for its detailed routing and ECO, 3 or 8 for `signoff run`.
+Each OpenROAD, KLayout, checking or `signoff run` session takes its thread count from a pool of the machine's cores (`scripts/thread_pool.py`, a set of lock files under `build/threads/`) and gives it back when it ends, in the order in which the sessions asked, so that `make signoff` runs the grade's chain beside A0's and B0's without using more threads than there are cores.
+The pool counts the thread count that each session is given; `signoff run -j N` is counted as N.
 
 ## Documents
 
