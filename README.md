@@ -122,6 +122,7 @@ The project needs these tools on the PATH: the `signoff` command (the project's 
 | `make 1ghz-place`, `make 1ghz-early` | the grade's placement into `build/1ghz/` and `signoff run --early` on it (also `1ghz-synth`, `1ghz-layout-image`) |
 | `make 1ghz-route`, `make 1ghz-eco` | the grade's clock tree, routing and GDS, then its ECO round, whose database is the one signed off |
 | `make 1ghz-signoff` | the grade to its ECO, then `signoff run` on it, `1ghz-checks`, `1ghz-check-floorplan`, `1ghz-ir-drop`, `1ghz-exceptions-report`, and its hand-off views in `build/views/1ghz/` with `1ghz-views-check` |
+| `make 1ghz-timing-groups` | the worst setup path at SS and hold path at FF of each timing group of the grade's plan, on its final database with extracted parasitics, a report and not one of the checks |
 | `make ci` | everything that CI runs |
 
 The test command is `make ci`, which `.ci/run` calls.
