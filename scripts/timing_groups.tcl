@@ -1,29 +1,9 @@
 # worst path of each timing group of the 1 GHz grade's plan (Budgets at 1.0 ns), a report and
-# not one of the checks: one corner loaded, extracted parasitics, propagated clocks
-# CHECK_DB, CHECK_SPEF, CHECK_SDC, CHECK_CORNER (SS, TT or FF), CHECK_DELAY (max for setup, min for hold)
-# a group without any path fails the session, since it means that a register was renamed
-set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
-source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-suppress_message STA 1111
-suppress_message STA 1140
-set corner $::env(CHECK_CORNER)
-set delay $::env(CHECK_DELAY)
-if { $delay ni {max min} } {
-  puts "timing-groups: FAIL, CHECK_DELAY must be max or min, not '$delay'"
-  exit 1
-}
-foreach vt {L R SL} {
-  foreach group {AO_%s_211120.lib.gz INVBUF_%s_220122.lib.gz OA_%s_211120.lib.gz
-                 SEQ_%s_220123.lib SIMPLE_%s_211120.lib.gz} {
-    read_liberty $lib_dir/asap7sc7p5t_[format $group ${vt}VT_${corner}_nldm]
-  }
-}
-read_liberty $lib_dir/fakeregfile_128x64.lib
-read_db $::env(CHECK_DB)
-read_spef $::env(CHECK_SPEF)
-set ::clock_tree_built 1
-read_sdc $::env(CHECK_SDC)
-set_propagated_clock [all_clocks]
+# not one of the checks: setup at SS, hold at FF and both at TT, on the database opened by
+# open_corner.tcl (one corner, extracted parasitics, propagated clocks)
+# a pattern that matches nothing, or a group without a path, fails the session
+source [file dirname [info script]]/open_corner.tcl
+set delays [dict get {SS max TT {max min} FF min} $corner]
 
 # every pattern must match, since an empty -from or -to would widen a group to the whole design
 set empty {}
@@ -59,38 +39,44 @@ set groups [list \
   to_regs      [list -to [matching get_cells u_regs.*]] \
   ]
 if { [llength $empty] > 0 } {
-  puts "timing-groups $corner: FAIL, nothing matches [join $empty {, }]"
+  puts "timing-groups $session: FAIL, nothing matches [join $empty {, }]"
   exit 1
 }
 
-set label "timing-groups $corner [expr {$delay == "max" ? "setup" : "hold"}]"
-set missing 0
-# the crossings are bounded by set_max_delay and set_false_path -hold in the constraints
-set setup_only {cfg_to_clk clk_to_cfg}
-foreach {name arguments} $groups {
-  if { $delay == "min" && $name in $setup_only } {
-    puts [format "%s %-13s no hold check (clock crossing)" $label $name]
-    continue
+set failed 0
+foreach delay $delays {
+  set label "timing-groups $session, [expr {$delay == "max" ? "setup" : "hold"}]"
+  set missing 0
+  # the crossings are bounded by set_max_delay and set_false_path -hold in the constraints
+  set setup_only {cfg_to_clk clk_to_cfg}
+  foreach {name arguments} $groups {
+    if { $delay == "min" && $name in $setup_only } {
+      puts [format "%s %-13s no hold check (clock crossing)" $label $name]
+      continue
+    }
+    set paths [find_timing_paths -path_delay $delay {*}$arguments -group_path_count 1]
+    if { [llength $paths] == 0 } {
+      puts [format "%s %-13s no path" $label $name]
+      incr missing
+      continue
+    }
+    set path [lindex $paths 0]
+    puts [format "%s %-13s %8.1f ps  %s -> %s" $label $name [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
   }
-  set paths [find_timing_paths -path_delay $delay {*}$arguments -group_path_count 1]
-  if { [llength $paths] == 0 } {
-    puts [format "%s %-13s no path" $label $name]
-    incr missing
-    continue
+  # the worst of the path groups of the constraints (each clock, and the max-delay crossings)
+  set worst {}
+  foreach path [find_timing_paths -path_delay $delay -group_path_count 1] {
+    if { $worst == {} || [get_property $path slack] < [get_property $worst slack] } { set worst $path }
   }
-  set path [lindex $paths 0]
-  puts [format "%s %-13s %8.1f ps  %s -> %s" $label $name [get_property $path slack] \
-    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  puts [format "%s overall       %8.1f ps  %s -> %s" $label [get_property $worst slack] \
+    [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
+  if { $missing > 0 } {
+    puts "$label: FAIL, $missing of [expr {[llength $groups] / 2}] groups without a path"
+    set failed 1
+  }
 }
-# the worst of the path groups of the constraints (each clock, and the max-delay crossings)
-set worst {}
-foreach path [find_timing_paths -path_delay $delay -group_path_count 1] {
-  if { $worst == {} || [get_property $path slack] < [get_property $worst slack] } { set worst $path }
-}
-puts [format "%s overall       %8.1f ps  %s -> %s" $label [get_property $worst slack] \
-  [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
-if { $missing > 0 } {
-  puts "$label: FAIL, $missing of [expr {[llength $groups] / 2}] groups without a path"
+if { $failed } {
   exit 1
 }
-puts "$label: [expr {[llength $groups] / 2}] groups reported"
+puts "timing-groups $session: [expr {[llength $groups] / 2}] groups reported for each of [join $delays { and }]"
