@@ -109,6 +109,7 @@ The runs of G1, G4, G5 and G6 are in the grade's set and pass on the grade's RTL
 The others are runs of the grade's flow.
 Stage K kept +75.5 ps at placement (G9, run 1ghz-trial-2), the fail stream +115.1 ps after the tree (G2, run 1ghz-cts-1), the exception report named the new registers in A0's groups on the global-route database (G7), and the floorplan check with A0's die box passed on the placed database (G8).
 The B0 preview of G3 failed on the routed database, with three data nets between 160 and 170.5 ps that routing had taken up from 123 ps (run 1ghz-route-1), and passed in all six sessions after the grade's ECO round (run 1ghz-signoff-1).
+In the clean build of run signoff-7 the B0 preview, the exception report and the floorplan check passed again on the grade's final database, and on that database the fail stream kept +106.9 ps and stage K +41.7 ps of setup at SS (``make 1ghz-timing-groups``).
 
 .. list-table::
    :header-rows: 1

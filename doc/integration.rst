@@ -109,7 +109,7 @@ The B0 constraints are those of A0 with the hold uncertainty of both clocks rais
 The constraint files are in ``constraints/``, and the SPEF and GDS of each revision are beside its database.
 
 ``make views`` writes the views of both revisions and then runs ``make views-check``.
-``make views-a0`` and ``make views-b0`` write one revision each, and ``make signoff`` runs ``make views`` after the sign-off command and the project's own checks.
+``make views-a0`` and ``make views-b0`` write one revision each, and ``make signoff`` runs ``make views`` after the sign-off command and the project's own checks, and the grade's ``make 1ghz-views`` and ``make 1ghz-views-check`` at the end of the grade's chain.
 Each folder holds the files below.
 
 .. list-table::
@@ -197,5 +197,5 @@ An integrator of the grade must allow for the differences below.
 The port budgets are the same in nanoseconds as A0's, and the hold uncertainty and transition limits are those of B0.
 The drain and seed rules move from stage X to stage K as the interface document's section *1 GHz speed grade* gives, and a driver that counts edges from a register access must use those counts.
 The port flip-flops of the fail stream are on the free ``clk`` in the grade, so the block draws clock power on every cycle, with or without traffic.
-In run 1ghz-signoff-1 the mean ``clk`` arrival at the grade's registers was 270.6 ps at SS, 198.3 ps at TT and 157.8 ps at FF, and the ``cfg_clk`` arrival 64.7 ps at SS.
-``make 1ghz-views`` writes the grade's views into ``build/views/1ghz/`` with the files of the table above, and ``make 1ghz-views-check`` read them back within 0.2 ps of the grade's sign-off slacks in that run.
+In runs 1ghz-signoff-1 and signoff-7 the mean ``clk`` arrival at the grade's registers was 270.6 ps at SS, 198.3 ps at TT and 157.8 ps at FF, and the ``cfg_clk`` arrival 64.7 ps at SS.
+``make 1ghz-views`` writes the grade's views into ``build/views/1ghz/`` with the files of the table above, and ``make 1ghz-views-check`` read them back within 0.2 ps of the grade's sign-off slacks in both runs; the GDS, abstract, netlist and Liberty models of signoff-7 equal those of 1ghz-signoff-1.

@@ -307,5 +307,32 @@ Area is standard cells, taps and SRAMs as ``report_design_area`` gives it.
      - 0
      - 62.79% utilization, 2,987.2 of standard cells, 198 cells added
      - signoff-6.rst
+   * - signoff-7, A0
+     - ``make signoff`` of release 1.3 from a clean clone of de6a524 with the lock compared, the grade's chain beside: GDS and final netlists equal to signoff-6's, SIGNOFF PASS, own checks, floorplan check and views passed, release run passed
+     - +134.6 (sign-off, func)
+     - 0.0
+     - +3.0 (sign-off, func and shift)
+     - 0
+     - 0
+     - 62.29% utilization, 2,936.5 of standard cells
+     - signoff-7.rst
+   * - signoff-7, B0
+     - the same run, both ECO rounds: GDS and final netlists equal to signoff-6's, SIGNOFF PASS, own checks, floorplan, ECO and view checks passed, release run passed
+     - +139.5 (sign-off, func)
+     - 0.0
+     - +3.1 (sign-off, func and shift, 10 ps uncertainty)
+     - 0
+     - 0
+     - 62.79% utilization, 2,987.2 of standard cells, 198 cells added
+     - signoff-7.rst
+   * - signoff-7, 1 GHz grade
+     - the same run, the grade from synthesis to its ECO round: GDS, final netlists, views and every recorded figure equal to 1ghz-signoff-1's, SIGNOFF PASS with the record passed, own checks, floorplan and outline check, IR drop, exception report and views passed, release run passed; worst path per group of the plan
+     - +3.4 (sign-off, func)
+     - 0.0
+     - +6.5 (FF, 10 ps uncertainty)
+     - 0
+     - 0
+     - 63.85% utilization, 3,096.1 of standard cells, 1.8% SLVT, 14 cells added
+     - signoff-7.rst
 
 place-2 took over the fixes found in place-1 (gain-based buffering, no blockages at legalization, tie cells counted in the outline) and made no decision of its own.

@@ -9,17 +9,16 @@ The block is one flat level, `whinchat_fbd`, in ASAP7 at 800 MHz (SS, 0.63 V, 10
 
 The block is delivered in two revisions.
 A0 is closed on the base figures of the specification and B0 is A0 after a hold and transition ECO made on A0's routed database, signed off with 10 ps of hold uncertainty and 160 ps of data transition.
-In run signoff-6, `make signoff` from a clean clone of commit e6371d4 with the locked limits compared, both revisions gave `SIGNOFF PASS` in both modes at SS, TT and FF, and passed the project's own checks and the floorplan check; B0 also passed the ECO check, and the views of both read back with the sign-off slacks.
-`signoff run --release` then gave `SIGNOFF PASS` on both (`runs/signoff-6.rst`).
-A 1 GHz speed grade, `whinchat_fbd_1ghz`, is built from its own RTL in `rtl/1ghz/` (stage K added, latency 8) through the same flow to GDS on A0's outline, pins and SRAM placement.
-It gave `SIGNOFF PASS` with the locked limits compared in run 1ghz-signoff-1, on the database of its ECO stage, and passed the project's own checks there; it has not yet been through a clean `make signoff` and `make release`, so it is not released (*1 GHz speed grade* below).
+A 1 GHz speed grade, `whinchat_fbd_1ghz`, is built from its own RTL in `rtl/1ghz/` (stage K added, latency 8) through the same flow to GDS on A0's outline, pins and SRAM placement, and signed off on the database of its ECO stage.
+In run signoff-7, `make signoff` from a clean clone of commit de6a524 with the locked limits compared built all three side by side; each gave `SIGNOFF PASS` in both modes at SS, TT and FF and passed the project's own checks and the floorplan check, B0 also the ECO check, and the views of all three read back with the sign-off slacks.
+`signoff run --release` then gave `SIGNOFF PASS` on all three (`runs/signoff-7.rst`).
 
-The RTL of A0 and B0 is frozen as of commit 23d2a9a, the RTL of every routed run of theirs; B0 changes no RTL and no test, releases 1.1 and 1.2 changed no RTL and nothing that the A0 and B0 layouts are built from, and the grade's RTL is a set of copies in `rtl/1ghz/` that leaves `rtl/` as it is.
+The RTL of A0 and B0 is frozen as of commit 23d2a9a, the RTL of every routed run of theirs; B0 changes no RTL and no test, releases 1.1 to 1.3 changed no RTL of A0 and B0 and no command or setting that their layouts are built with, and the grade's RTL is a set of copies in `rtl/1ghz/` that leaves `rtl/` as it is.
 The outline is frozen too: the floorplan stage takes the core of 128.304 x 79.92 um that 54% starting utilization gave at RTL freeze.
 
 ## Targets and results
 
-Figures are those of `signoff run` and of the project's own checks in run signoff-6 (commit e6371d4) for A0 and B0, and in run 1ghz-signoff-1 for the grade, on each final database with extracted parasitics.
+Figures are those of `signoff run` and of the project's own checks in run signoff-7 (commit de6a524) on each final database with extracted parasitics; they equal signoff-6's for A0 and B0 and 1ghz-signoff-1's for the grade.
 The grade's limits are those of B0 at a period of 1.0 ns: setup uncertainty 40 ps, hold uncertainty 10 ps, data-net transition 160 ps.
 
 | target | limit | A0 | B0 | 1 GHz grade |
@@ -54,17 +53,51 @@ The grade's limits are those of B0 at a period of 1.0 ns: setup uncertainty 40 p
 ## 1 GHz speed grade
 
 The grade `whinchat_fbd_1ghz` is the same block with `clk` at 1.0 ns, built from its own RTL through the same stages to GDS on A0's outline, pins, SRAM placement and power grid, and signed off with its own configuration and locked limits.
-It is not released yet: it has been signed off from the build of this checkout, not from a clean `make signoff`, and `make signoff` and `make release` do not cover it yet.
+It is released with A0 and B0 in release 1.3: `make signoff` builds it beside them and `make release` signs it off (signoff-7).
 
 - RTL: the six units that change are copies in `rtl/1ghz/` listed by `design_1ghz.json` beside the unchanged units of `rtl/`. Stage K between I1 and X holds the keys, the hashed sets and the count of twelve 12-bit ingress groups, so the latency is 8 cycles; drain slots and the seed switch act at K; the hit on the way forwarded from M comes from the registered key flag, and the hit is the last select of the merge; counters count in two 16-bit halves; each unit takes its reset from a register of its own, which moves every `rst_n` time one edge later; the fail stream's port flip-flops are on the free clock (bench-3, 1ghz-trial-2). The visible differences are in the interface document's section *1 GHz speed grade* and the integration notes.
 - Verification: the reference model's grade option writes `tests/cases/1000ps` with the cases of review rows G1, G4, G5 and G6, and the grade's bench, gating testbench, mutants and coverage run in CI beside A0's (bench-3).
 - Layout: placement with 50 ps of setup margin (1ghz-trial-2), the clock tree (1ghz-cts-1), routing without overflow or DRC (1ghz-route-1), and one round of the ECO script, which swapped the threshold voltage of 16 cells for the last 1.7 ps of setup and buffered 11 nets that routing took over 140 ps (1ghz-signoff-1).
-- Sign-off: `SIGNOFF PASS` with 29 checks passed, the lock compared and the record matched, the project's checks, the floorplan check with A0's die box, the flow's IR drop (1.66% on VDD at 3.125 mW per SRAM) and the exception report with the grade's new registers named (1ghz-signoff-1). The figures are recorded in `runs/signoff.csv`.
+- Sign-off: `SIGNOFF PASS` with 29 checks passed, the lock compared and the record matched, the project's checks, the floorplan check with A0's die box, the flow's IR drop (1.66% on VDD at 3.125 mW per SRAM) and the exception report with the grade's new registers named (1ghz-signoff-1, repeated in signoff-7). The figures are recorded in `runs/signoff.csv`. `make 1ghz-timing-groups` gives the worst path of each group of the plan: every group keeps 40 ps or more of setup at SS except the tag compare from X to M, at +3.4 ps (signoff-7).
+
+## Release 1.3
+
+Release 1.3 adds the 1 GHz speed grade `whinchat_fbd_1ghz` to A0 and B0 and releases the three as `make signoff` builds them from commit de6a524 (signoff-7).
+It changes no file of `rtl/` and nothing that the A0 and B0 layouts are built from, except that every session of the make files now holds its thread count in the pool.
+
+- The grade: its RTL in `rtl/1ghz/`, its vectors and tests (bench-3), its placement and clock-tree trials (1ghz-trial-2, 1ghz-cts-1), routing (1ghz-route-1), its ECO round and sign-off (1ghz-signoff-1); see *1 GHz speed grade* above and its column of the targets table.
+- `make signoff` builds the grade's whole chain (`make 1ghz-signoff`) beside A0's and B0's, and `make release` runs `signoff run --release` on all three side by side. Every flow, check, view and sign-off session takes its pinned thread count from a pool of the machine's cores (`scripts/thread_pool.py`), so the chains together never hold more threads than there are cores. The grade's stages run at 3 threads, so that one fits beside a detailed routing at 12; synthesis, placement, clock tree, global routing and the final stage gave byte-identical databases at 3 and at 4 threads.
+- `make 1ghz-timing-groups` reports the worst setup and hold path of each group of the grade's plan.
+
+What was run for it: the grade's bench, mutants and coverage in CI on every landing, then `make signoff` from a clean clone of commit de6a524 with the lock compared (signoff-7, 3 hours 47 minutes) and `make release` in the same clone (13 minutes, the three side by side).
+The commits after de6a524 add the timing-group report and change documents only.
+All three gave `SIGNOFF PASS` in signoff-7 and again at `--release`.
+`strmcmp` of KLayout found no difference between A0's and B0's `final.gds` and signoff-6's, and the final netlists that `signoff run` wrote are byte for byte signoff-6's; every sign-off figure of A0 and B0 but the RTL simulation time is the same.
+The grade repeated 1ghz-signoff-1: the same `final.gds` by `strmcmp`, the same final netlists, the same figures (the record passed), and the same views.
+Mutant 90 still survives A0's and B0's main bench at a release, and mutants 90 and 100 the grade's (see below).
+
+Open and known weak:
+
+- The grade's setup slack at SS is +3.4 ps after its ECO, on the tag compare from X to M; every other group of its plan keeps 40 ps or more (signoff-7).
+- Mutant 100 of the grade's draw (the row SRAMs' read enable held at 1) survives every bench, because it changes no port output.
+- ABC maps the grade's 20-bit tag compares as chains of OR gates (about 360 ps), because it times every SRAM output from 0 ps; the path from X to M is the grade's worst after routing.
+- The gating testbench judges from one edge before the bench's first judged edge, which holds for the grade only because its reset copies move both edges by one.
+- Mutant 90 (the stage C clock-gate enable of `u_row_table` stuck at 1) changes nothing at the ports, so the main bench can't catch it, and it survives at a release (19 of 20 control mutants caught in A0 and B0, 18 of 20 with mutant 100 in the grade). The gating testbench catches it, but it binds a probe to the clock-gate cells, and a bench that counts at a release may not reach inside the design: with the probe in the main bench the design check of `signoff run` fails (bench-1). The gated clocks are therefore compared on the RTL only, and neither at a release nor on the netlists, where the gate-level runs write every cell out as logic.
+- The bench has no delays, so a `cfg_clk` phase matters only by the `clk` interval that its edges fall in. The five fixed phases give the same outcome as any other phase in the same interval, and the `drift` run visits the phases on a 2 ps grid.
+- Hold at FF is thin in both revisions: +3.0 ps in A0 and +3.1 ps in B0, each with its own uncertainty.
+- B0's worst data net, `u_index.slot_enable` at 157.6 ps (SS), is 2.4 ps under the limit. Its only load is the enable of a frozen clock gate, so the ECO leaves it alone.
+- SRAM timing rests on a typical-only view with a 10% derate, and SRAM power and IR drop on the Liberty and the specification's 2.5 mW (3.125 mW in the grade): both are estimates.
+- The own B0 preview and clock checks use a plain OpenSTA session, which in shift mode leaves the registers behind clock gates untimed; sign-off times them. The view constraints of shift hold the flip-flops' scan enable at 1 in place of the port for this reason.
+- The ECO's detailed routing visits the whole block in every pass, so a round takes 25 to 45 minutes however small it is.
+- The endpoint counts under the timing exceptions were measured at SS only.
+- The thread pool counts a `signoff run` by its `-j`; in signoff-7 the one-minute load average reached 16.2 once on the 15 cores, while B0's second ECO round and the grade's sign-off ran together.
+- A detailed routing or ECO round at 12 threads leaves 3 slots of the pool, so in `make signoff` the two routings and the three ECO rounds run one after the other.
+- The grade's ECO stage also writes `a0_final.v` into its folder, which nothing reads.
 
 ## Release 1.2
 
-Release 1.2 holds both revisions as `make signoff` builds them from commit e6371d4, and prepares the 1 GHz speed grade.
-It changes no RTL and nothing that the A0 and B0 layouts are built from.
+Release 1.2 held both revisions as `make signoff` built them from commit e6371d4, and prepared the 1 GHz speed grade.
+It changed no RTL and nothing that the A0 and B0 layouts are built from.
 
 - The testbench runs at any `clk` period. It drives `clk` at the period in the header of its vectors, fails a run whose `+period_ns` is more than 1% away from it or missing, and takes the vector set from `+vectors=DIR` (`tests/cases` by default, so the A0 and B0 runs are unchanged). The gating testbench takes its gate list from `gates.txt` in the set. The reference model and generator take the `clk` period and the latency (`model/gen_cases.py --clk-ps --latency --out`), and `make vectors` writes A0's set and a 1,000 ps set in `tests/cases/1000ps`, with `cfg_clk` at ten `clk` periods and the `drift` run walking through the whole 1,000 ps (bench-2). A0's 72 vector files are byte for byte those of release 1.1.
 - The grade has its configuration: the locked limits, `signoff/whinchat_fbd_1ghz.toml` with `design_1ghz.json`, the constraints `constraints/whinchat_fbd_1ghz_func.sdc` and `_shift.sdc` at 1.0 ns, and `make 1ghz-*` targets that build into `build/1ghz/` (`make bench-1ghz` for its bench). CI runs `signoff run --only lock,design,bench` on it beside A0's, and all twelve runs of the 1,000 ps set pass on the present RTL.
@@ -73,22 +106,7 @@ It changes no RTL and nothing that the A0 and B0 layouts are built from.
 What was run for it: the bench, mutant and vector checks on the RTL (bench-2), the placement trial (1ghz-trial-1), then `make signoff` from a clean clone of commit e6371d4 with the lock compared (signoff-6), `make release` in the same clone, and CI on every landing.
 The two commits after e6371d4 change only documents and a comment of the grade's make targets.
 Both revisions gave `SIGNOFF PASS` in signoff-6 and again at `--release`. `strmcmp` of KLayout found no difference between their `final.gds` and signoff-5's, the final netlists that `signoff run` wrote are byte for byte signoff-5's, and every sign-off figure but the RTL simulation time is the same: setup +134.6 and +139.5 ps at SS, hold +3.0 and +3.1 ps at FF, 198 cells added by the ECO.
-Mutant 90 still survives the main bench at a release (see below).
-
-Open and known weak:
-
-- The 1 GHz grade is signed off from this checkout's build only: `make signoff` does not yet build it beside A0 and B0, and `make release` has not run on it. Its setup slack at SS is +3.4 ps, after its ECO.
-- Mutant 100 of the grade's draw (the row SRAMs' read enable held at 1) survives every bench, because it changes no port output.
-- ABC maps the grade's 20-bit tag compares as chains of OR gates (about 360 ps), because it times every SRAM output from 0 ps; the path from X to M is the grade's worst after routing.
-- The gating testbench judges from one edge before the bench's first judged edge, which holds for the grade only because its reset copies move both edges by one.
-- Mutant 90 (the stage C clock-gate enable of `u_row_table` stuck at 1) changes nothing at the ports, so the main bench can't catch it, and it survives at a release (19 of 20 control mutants caught). The gating testbench catches it, but it binds a probe to the clock-gate cells, and a bench that counts at a release may not reach inside the design: with the probe in the main bench the design check of `signoff run` fails (bench-1). The gated clocks are therefore compared on the RTL only, and neither at a release nor on the netlists, where the gate-level runs write every cell out as logic.
-- The bench has no delays, so a `cfg_clk` phase matters only by the `clk` interval that its edges fall in. The five fixed phases give the same outcome as any other phase in the same interval, and the `drift` run visits the phases on a 2 ps grid.
-- Hold at FF is thin in both revisions: +3.0 ps in A0 and +3.1 ps in B0, each with its own uncertainty.
-- B0's worst data net, `u_index.slot_enable` at 157.6 ps (SS), is 2.4 ps under the limit. Its only load is the enable of a frozen clock gate, so the ECO leaves it alone.
-- SRAM timing rests on a typical-only view with a 10% derate, and SRAM power and IR drop on the Liberty and the specification's 2.5 mW: both are estimates.
-- The own B0 preview and clock checks use a plain OpenSTA session, which in shift mode leaves the registers behind clock gates untimed; sign-off times them. The view constraints of shift hold the flip-flops' scan enable at 1 in place of the port for this reason.
-- The ECO's detailed routing visits the whole block in every pass, so a round takes 25 to 45 minutes however small it is.
-- The endpoint counts under the timing exceptions were measured at SS only.
+Mutant 90 still survived the main bench at a release.
 
 ## Release 1.1
 
