@@ -2,10 +2,11 @@ SHELL := /bin/bash
 CONFIG := signoff/whinchat_fbd.toml
 CONFIG_B0 := signoff/whinchat_fbd_b0.toml
 CONFIG_1GHZ := signoff/whinchat_fbd_1ghz.toml
+CONFIG_W3 := signoff/whinchat_fbd_w3.toml
 PYTHON ?= python3
 SIGNOFF_CORES ?= 8
 
-.PHONY: all vectors check-vectors bench bench-1ghz mutants coverage ci ci-function ci-flow signoff signoff-command \
+.PHONY: all vectors check-vectors bench bench-1ghz bench-w3 mutants coverage ci ci-function ci-flow signoff signoff-command \
 	signoff-command-b0 signoff-a0 signoff-b0 release clean
 
 all: place
@@ -16,6 +17,7 @@ include Makefile.checks
 vectors:
 	$(PYTHON) model/gen_cases.py
 	$(PYTHON) model/gen_cases.py --grade --out tests/cases/1000ps
+	$(PYTHON) model/gen_cases.py --ways 3 --out tests/cases/w3
 
 CASES_CHECK ?= build/cases_check
 check-vectors:
@@ -23,6 +25,7 @@ check-vectors:
 	mkdir -p $(CASES_CHECK)
 	$(PYTHON) model/gen_cases.py --out $(CASES_CHECK)
 	$(PYTHON) model/gen_cases.py --grade --out $(CASES_CHECK)/1000ps
+	$(PYTHON) model/gen_cases.py --ways 3 --out $(CASES_CHECK)/w3
 	diff -r -q --exclude=README.rst tests/cases $(CASES_CHECK)
 
 bench:
@@ -31,6 +34,10 @@ bench:
 # the 1 GHz grade's bench, on its own RTL with the 1,000 ps vector set
 bench-1ghz:
 	signoff run $(CONFIG_1GHZ) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench_1ghz
+
+# the three-way derivative's bench, on its own RTL with its own vector set
+bench-w3:
+	signoff run $(CONFIG_W3) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench_w3
 
 mutants:
 	signoff run $(CONFIG) --only mutants -j $(SIGNOFF_CORES) --out build/signoff/mutants
@@ -41,6 +48,7 @@ coverage:
 ci-function: check-vectors
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/ci_function
 	signoff run $(CONFIG_1GHZ) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/ci_function_1ghz
+	signoff run $(CONFIG_W3) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/ci_function_w3
 
 ci-flow: place check-floorplan early
 

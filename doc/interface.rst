@@ -518,3 +518,32 @@ The synchronized ``rst_n`` reaches each unit through a reset register of its own
 
 The minimum lengths and every ``cfg_rst_n`` time are those of *Resets*.
 An access that meets ``rst_n`` before it is performed is performed at *j* + 131 or later.
+
+Three-way derivative
+--------------------
+
+The derivative ``whinchat_fbd_w3`` is A0 with ``WAYS`` = 3, so each fail table holds 128 sets of three ways (384 entries).
+It has the ports, events, registers and edge timing of this document, with the differences in the table below.
+Everything else is as in A0, including the latency of 7 cycles, the reset timing and the register map.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - A0
+     - three-way derivative
+   * - entries of one table
+     - 512
+     - 384
+   * - keys that one set stores
+     - 4, and a record of a fifth distinct key overflows
+     - 3, and a record of a fourth distinct key overflows
+   * - drain slots of all three tables, and drain events at most
+     - 1,536 (3 x 128 x 4)
+     - 1,152 (3 x 128 x 3)
+   * - way field of a drain event (bits 1:0)
+     - 0 to 3
+     - 0 to 2
+   * - ID register (0x0000)
+     - 0x46424401
+     - 0x46424403

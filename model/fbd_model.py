@@ -6,9 +6,10 @@ the phase of cfg_clk against clk decides which edge of one clock first sees
 an event of the other.  cfg_clk edge m rises at m cfg_clk periods (CFG_PS
 unless the run sets another) plus the offset in force at m, and an offset
 change only lengthens one cfg_clk cycle.
-The clk period is set per model.  The 1 GHz grade adds stage K between I1
-and X, which hashes the record with the active seeds and takes the drain
-slots, and a reset copy in each unit that moves every rst_n time one edge on.
+The clk period and the number of ways are set per model.  The 1 GHz grade
+adds stage K between I1 and X, which hashes the record with the active seeds
+and takes the drain slots, and a reset copy in each unit that moves every
+rst_n time one edge on.
 Table effects are applied when a record or drain slot enters stage X, which is
 the order in which the forwarding network makes them visible.
 """
@@ -22,7 +23,8 @@ MASK32 = 0xFFFFFFFF
 WAYS = 4
 SETS = 128
 
-ID_VALUE = 0x46424401
+# ID register by number of ways: A0, B0 and the 1 GHz grade have four, the derivative three
+ID_VALUES = {4: 0x46424401, 3: 0x46424403}
 THRESH_RESET = 0x20081010
 
 REG_ID = 0x0000
@@ -228,9 +230,13 @@ class Access:
 
 
 class FbdModel:
-    def __init__(self, clk_ps=CLK_PS, grade=False):
+    def __init__(self, clk_ps=CLK_PS, grade=False, ways=WAYS):
+        if ways not in ID_VALUES:
+            raise ValueError("no design with %d ways" % ways)
         self.clk_ps = clk_ps
         self.grade = grade
+        self.ways = ways
+        self.id_value = ID_VALUES[ways]
         self.latency = LATENCY + 1 if grade else LATENCY
         self.reset_stages = 3 if grade else 2
         self.gates = GRADE_GATES if grade else GATES
@@ -314,14 +320,14 @@ class FbdModel:
         self.status_pending = 0
         self.status_blocked = 0
         self.counters = [0] * 5
-        self.tables = [[[None] * WAYS for _ in range(SETS)] for _ in range(3)]
+        self.tables = [[[None] * self.ways for _ in range(SETS)] for _ in range(3)]
         self.busy = 1
         self.clear_count = 0
 
     # register file
     def read_register(self, addr):
         if addr == REG_ID:
-            return ID_VALUE
+            return self.id_value
         if addr == REG_THRESH:
             return self.thresh
         if addr == REG_AGGRESSOR:
@@ -360,7 +366,7 @@ class FbdModel:
         self.drain_tables = tables
         self.status_blocked = 0
         self.drain_slots = [(t, s, w) for t in range(3) if (tables >> t) & 1
-                            for s in range(SETS) for w in range(WAYS)]
+                            for s in range(SETS) for w in range(self.ways)]
         self.drain_next = 0
         self.drain_record_seen = False
         self.log.append(("drain_start", edge, clear, tables))
@@ -375,14 +381,14 @@ class FbdModel:
                 continue
             key = record.keys[t]
             ways = self.tables[t][record.sets[t]]
-            hits = [w for w in range(WAYS) if ways[w] is not None and ways[w].tag == key]
+            hits = [w for w in range(self.ways) if ways[w] is not None and ways[w].tag == key]
             if len(hits) > 1:
                 raise Ambiguity("key %05x in %d ways of table %d" % (key, len(hits), t))
             if hits:
                 entry = ways[hits[0]].merged(record)
                 ways[hits[0]] = entry
             else:
-                free = [w for w in range(WAYS) if ways[w] is None]
+                free = [w for w in range(self.ways) if ways[w] is None]
                 if not free:
                     record.overflow[t] = True
                     continue

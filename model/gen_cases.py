@@ -19,6 +19,7 @@ OUT = os.path.join(ROOT, "tests", "cases")
 CLK_PS = fm.CLK_PS
 GRADE = False
 GRADE_CLK_PS = 1000
+WAYS = fm.WAYS
 GENERATOR = "model/gen_cases.py"
 
 MAGIC = 0xFBD00002
@@ -115,7 +116,7 @@ class Case:
     def __init__(self, name, seed, rst_edges=8, cfg_rst_edges=6, offset=None, cfg_ps=fm.CFG_PS):
         self.name = name
         self.rng = random.Random(seed)
-        self.m = fm.FbdModel(CLK_PS, GRADE)
+        self.m = fm.FbdModel(CLK_PS, GRADE, WAYS)
         self.m.cfg_ps = cfg_ps
         self.per_cfg = cfg_ps // CLK_PS
         if offset is None:
@@ -501,21 +502,22 @@ def case_forward():
                                 rng.randrange(2), 1 << rng.randrange(144))
             case.gap(6)
 
-    # four keys of one set in random order, back to back and with gaps
+    # the keys of a full set in random order, back to back and with gaps, then one key more
+    ways = case.m.ways
     for table in range(3):
         for trial in range(3):
             target = rng.randrange(128)
             memory = rng.randrange(256)
             if table == 0:
-                keys = [(memory, r, rng.randrange(256)) for r in rows_in_set(memory, target, count=5)]
+                keys = [(memory, r, rng.randrange(256)) for r in rows_in_set(memory, target, count=ways + 1)]
             elif table == 1:
                 keys = [(mm, rng.randrange(4096), cc)
-                        for mm, cc in columns_in_set(target, count=5, skip=rng.randrange(30))]
+                        for mm, cc in columns_in_set(target, count=ways + 1, skip=rng.randrange(30))]
             else:
                 keys = [(memory, (rb << 4) | 3, (cb << 4) | 5)
-                        for rb, cb in clusters_in_set(memory, target, count=5, skip=rng.randrange(20))]
+                        for rb, cb in clusters_in_set(memory, target, count=ways + 1, skip=rng.randrange(20))]
             for i in range(60):
-                key = keys[rng.randrange(5 if trial == 2 else 4)]
+                key = keys[rng.randrange(ways + 1 if trial == 2 else ways)]
                 if rng.random() < 0.2:
                     case.gap(rng.randint(1, 4))
                 if rng.random() < 0.07:
@@ -572,26 +574,32 @@ def zero_between_keys(case):
 
 
 def fill_and_overflow(case, table, memory, target, rng):
+    """A full set, then back-to-back records of a new key, and the tags that the set must still hold."""
+    ways = case.m.ways
     if table == 0:
-        keys = [(memory, r, 16 * i + rng.randrange(16)) for i, r in enumerate(rows_in_set(memory, target, count=6))]
+        keys = [(memory, r, 16 * i + rng.randrange(16))
+                for i, r in enumerate(rows_in_set(memory, target, count=ways + 2))]
     elif table == 1:
-        keys = [(mm, rng.randrange(4096), cc) for mm, cc in columns_in_set(target, count=6, skip=rng.randrange(50))]
+        keys = [(mm, rng.randrange(4096), cc)
+                for mm, cc in columns_in_set(target, count=ways + 2, skip=rng.randrange(50))]
     else:
         keys = [(memory, (rb << 4) | rng.randrange(16), (cb << 4) | rng.randrange(16))
-                for rb, cb in clusters_in_set(memory, target, count=6)]
-    for key in keys[:4]:
+                for rb, cb in clusters_in_set(memory, target, count=ways + 2)]
+    new, other = keys[ways], keys[ways + 1]
+    for key in keys[:ways]:
         case.record(*key, element=1, polarity=0, vector=1 << rng.randrange(144))
-    for i in range(4):
-        case.record(*keys[4], element=2, polarity=1, vector=bits(i, 100))
-    case.zero(*keys[4])
+    overflows = [case.record(*new, element=2, polarity=1, vector=bits(i, 100)) for i in range(4)]
+    case.zero(*new)
     case.record(*keys[0], element=3, polarity=0, vector=1)
-    case.record(*keys[5], element=3, polarity=0, vector=1)
+    overflows.append(case.record(*other, element=3, polarity=0, vector=1))
     case.record(*keys[1], element=4, polarity=0, vector=2)
     case.gap(3)
-    case.record(*keys[4], element=5, polarity=0, vector=4)
+    overflows.append(case.record(*new, element=5, polarity=0, vector=4))
     case.gap(1)
-    case.record(*keys[4], element=5, polarity=0, vector=4)
+    overflows.append(case.record(*new, element=5, polarity=0, vector=4))
     case.record(*keys[2], element=5, polarity=0, vector=4)
+    tags = [fm.table_keys(*key)[table] for key in keys[:ways]]
+    return overflows, tags
 
 
 def case_overflow():
@@ -601,11 +609,22 @@ def case_overflow():
     case.sync()
 
     # full set, then one new key back to back
+    filled = []
     for table in range(3):
-        fill_and_overflow(case, table, 40 + table, 11 + 30 * table, rng)
+        filled.append(fill_and_overflow(case, table, 40 + table, 11 + 30 * table, rng))
         case.gap(10)
         case.read_all(list(REG_COUNTER[2:]))
     case.drain(7, 0)
+    for table, (overflows, tags) in enumerate(filled):
+        target = 11 + 30 * table
+        if not all(record.overflow[table] and not record.stored[table] for record in overflows):
+            raise RuntimeError("overflow: a new key was stored in the full set of table %d" % table)
+        drained = [(slot.way, slot.entry.tag) for edge, slot in case.m.drain_events
+                   if slot.table == table and slot.set == target]
+        if drained != list(enumerate(tags)):
+            raise RuntimeError("overflow: table %d set %d drained as %s" % (table, target, drained))
+        if {slot.way for edge, slot in case.m.drain_events if slot.table == table} != set(range(case.m.ways)):
+            raise RuntimeError("overflow: drain of table %d misses a way" % table)
 
     # zero-vector closing beats
     for i in range(40):
@@ -632,10 +651,11 @@ def case_overflow():
                             vector, tlast=int(i % 64 == 63))
         case.gap(8)
 
-    # saturation in each way through the SRAM path: four keys of one set in turn
-    groups = [[(230, r, 0x10 * i + 1) for i, r in enumerate(rows_in_set(230, 50, count=4))],
-              [(mm, 0x400 * i + 7, cc) for i, (mm, cc) in enumerate(columns_in_set(60, count=4, skip=9))],
-              [(231, (rb << 4) | 2, (cb << 4) | 2) for rb, cb in clusters_in_set(231, 70, count=4)]]
+    # saturation in each way through the SRAM path: the keys of a full set in turn
+    ways = case.m.ways
+    groups = [[(230, r, 0x10 * i + 1) for i, r in enumerate(rows_in_set(230, 50, count=ways))],
+              [(mm, 0x400 * i + 7, cc) for i, (mm, cc) in enumerate(columns_in_set(60, count=ways, skip=9))],
+              [(231, (rb << 4) | 2, (cb << 4) | 2) for rb, cb in clusters_in_set(231, 70, count=ways)]]
     for group in groups:
         for i in range(257):
             for k, key in enumerate(group):
@@ -717,14 +737,15 @@ def case_classify():
     case.write(REG_THRESH, 0x00040404)
     case.sync()
     patterns = {"slot behind": "KGK", "slot one apart": "KRGK", "slot two apart": "KGRK"}
+    ways = case.m.ways
     for table in range(3):
         if table == 0:
-            keys = [(3, r, 0x70 + i) for i, r in enumerate(rows_in_set(3, 0, count=4))]
+            keys = [(3, r, 0x70 + i) for i, r in enumerate(rows_in_set(3, 0, count=ways))]
         elif table == 1:
-            keys = [(mm, 0x321 + i, cc) for i, (mm, cc) in enumerate(columns_in_set(0, count=4))]
+            keys = [(mm, 0x321 + i, cc) for i, (mm, cc) in enumerate(columns_in_set(0, count=ways))]
         else:
-            keys = [(5, (rb << 4) | 2, (cb << 4) | 9) for rb, cb in clusters_in_set(5, 0, count=4)]
-        for way in range(4):
+            keys = [(5, (rb << 4) | 2, (cb << 4) | 9) for rb, cb in clusters_in_set(5, 0, count=ways)]
+        for way in range(ways):
             for name, pattern in patterns.items():
                 case.drain(1 << table, 1)
                 for k, key in enumerate(keys):
@@ -813,7 +834,8 @@ def case_seeds():
     case.read_all([REG_SEED[2], REG_ACTIVE[2], REG_STATUS])
 
     # a record entering X just before the last slot blocks, one just after does not
-    for offset, seed in ((1534, 0x800001), (1535, 0xF00002)):
+    slots = 3 * fm.SETS * case.m.ways
+    for offset, seed in ((slots - 2, 0x800001), (slots - 1, 0xF00002)):
         case.write(REG_SEED[0], seed)
         case.sync()
         access, edge = case.exact(1, REG_DRAIN, drain_word(7, 1))
@@ -849,7 +871,7 @@ def case_seeds():
     case.read(REG_STATUS)
 
     # seed writes one edge before, at and one edge after the switch edge, which zero-vector beats move
-    slots = 3 * 128 * fm.WAYS
+    slots = 3 * fm.SETS * case.m.ways
     for shift, index, seed in ((0, 0, 0x2468AC), (-1, 1, 0x13579B), (1, 2, 0x0F1E2D)):
         case.write(REG_SEED[index], seed ^ 0xFFFFFF)
         case.sync()
@@ -879,7 +901,7 @@ def switch_window(case):
     class 4 only when both found the same entry.  The next clear of every table drains both records'
     entries.  A record accepted two edges before would hold I1 at that edge and delay the last slot.
     """
-    slots = 3 * fm.SETS * fm.WAYS
+    slots = 3 * fm.SETS * case.m.ways
     case.write(REG_THRESH, 0x00000002)
     case.sync()
     for index, offset in enumerate((-5, -4, -3, -1, 0, 1)):
@@ -960,8 +982,8 @@ def case_drain():
         access, edge = case.exact(1, REG_DRAIN, drain_word(1, clear))
         n = edge - 1
         slot = 0
-        while slot < 512:
-            target = slot // 4
+        while slot < fm.SETS * case.m.ways:
+            target = slot // case.m.ways
             memory = rng.randrange(4)
             row = rows_in_set(memory, target, count=2, skip=rng.randrange(3))[rng.randrange(2)]
             case.record(memory, row, rng.randrange(64), rng.randrange(8), rng.randrange(2), 1, at=n)
@@ -1062,7 +1084,7 @@ def case_regs():
             case.sync()
             case.read(REG_COUNTER[0])
             case.sync()
-    full_row = rows_in_set(250, 17, count=5)[4]
+    full_row = rows_in_set(250, 17, count=case.m.ways + 1)[case.m.ways]
     for d in range(-2, 3):
         case.gap(20)
         access, edge = case.exact(1, REG_COUNTER[2], 500 + d)
@@ -1361,7 +1383,7 @@ def drift_clock():
 
 def switch_write(case, index, seed, shift, key):
     """Seed write performed shift clk edges after the switch edge of a clear of every table."""
-    slots = 3 * fm.SETS * fm.WAYS
+    slots = 3 * fm.SETS * case.m.ways
     case.write(REG_SEED[index], seed ^ 0xFFFFFF)
     case.sync()
     access, edge = case.exact(1, REG_DRAIN, drain_word(7, 1))
@@ -1504,16 +1526,22 @@ def write_gates():
 
 
 def main():
-    global OUT, CLK_PS, GRADE, GENERATOR
+    global OUT, CLK_PS, GRADE, WAYS, GENERATOR
     parser = argparse.ArgumentParser(description="write the bench vectors of whinchat_fbd")
     parser.add_argument("--grade", action="store_true",
                         help="the 1 GHz grade (stage K, reset copies, its gate list), clk at %d ps" % GRADE_CLK_PS)
     parser.add_argument("--clk-ps", type=int, help="clk period in ps")
+    parser.add_argument("--ways", type=int, choices=sorted(fm.ID_VALUES), default=fm.WAYS,
+                        help="ways of each fail table, with the ID register value of that design (%d by default)"
+                        % fm.WAYS)
     parser.add_argument("--out", default=OUT, help="folder of the vector set")
     parser.add_argument("names", nargs="*", help="runs to write, all by default")
     args = parser.parse_args()
     OUT = os.path.abspath(args.out)
     GRADE = args.grade
+    WAYS = args.ways
+    if GRADE and WAYS != fm.WAYS:
+        parser.error("the 1 GHz grade has %d ways" % fm.WAYS)
     if args.clk_ps is not None:
         CLK_PS = args.clk_ps
     elif GRADE:
@@ -1521,6 +1549,8 @@ def main():
     options = ["--grade"] if GRADE else []
     if args.clk_ps is not None:
         options.append("--clk-ps %d" % args.clk_ps)
+    if WAYS != fm.WAYS:
+        options.append("--ways %d" % WAYS)
     if options:
         GENERATOR = " ".join(["model/gen_cases.py"] + options)
     os.makedirs(OUT, exist_ok=True)
