@@ -6,7 +6,7 @@ CONFIG_W3 := signoff/whinchat_fbd_w3.toml
 PYTHON ?= python3
 SIGNOFF_CORES ?= 8
 
-.PHONY: all vectors check-vectors bench bench-1ghz bench-w3 mutants coverage ci ci-function ci-flow signoff signoff-command \
+.PHONY: all vectors check-vectors bench bench-1ghz bench-w3 mutants coverage ci ci-function ci-flow ci-flow-w3 signoff signoff-command \
 	signoff-command-b0 signoff-a0 signoff-b0 release clean
 
 all: place
@@ -50,7 +50,19 @@ ci-function: check-vectors
 	signoff run $(CONFIG_1GHZ) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/ci_function_1ghz
 	signoff run $(CONFIG_W3) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/ci_function_w3
 
-ci-flow: place check-floorplan early
+# A0's flow through placement and the derivative's side by side, each with its floorplan check
+# and the early sign-off on its placed database
+ci-flow:
+	@mkdir -p $(W3_HOME); status=0; \
+	$(MAKE) --no-print-directory ci-flow-w3 > $(W3_HOME)/ci_flow.log 2>&1 & w3=$$!; \
+	$(MAKE) --no-print-directory place check-floorplan early || status=1; \
+	wait $$w3 || { status=1; echo "ci-flow: the three-way derivative's part failed"; }; \
+	cat $(W3_HOME)/ci_flow.log; \
+	exit $$status
+
+ci-flow-w3: w3-place
+	$(MAKE) --no-print-directory w3-check-floorplan W3_CHECK_DB=$(W3_HOME)/flow/detail_place.odb
+	$(MAKE) --no-print-directory w3-early EARLY_OUT=build/signoff/early_w3
 
 ci:
 	@pass=0; fail=0; \

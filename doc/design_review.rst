@@ -167,3 +167,60 @@ In the clean build of run signoff-7 the B0 preview, the exception report and the
      - the grade's first placement trial: every stage K endpoint at 50 ps or more
 
 Cases worked through and found to hold: the three forwarding sources and their order with stage K, back-to-back hits and the hit on the forwarded way from the flags, allocation and overflow behind a key of its own, the threshold rule at *A* - 4, drain slots against records, the two-half counters at a wrap, at saturation and against a write, register accesses at ten ``clk`` periods a ``cfg_clk`` period, both resets with the reset copies, the port, read-path, loop and counter budgets, IR drop at 3.125 mW (about 1.3%), hold-buffer area (3 to 4%), the SLVT plan and SRAM input hold at FF.
+
+Three-way derivative
+--------------------
+
+The plan of the three-way derivative (implementation plan, section *Three-way derivative*) was reviewed against the specification, the plan and the built A0's documents, looking for faults between the parts.
+The function at three ways was worked through and found sound: overflow at a set's fourth distinct key, a drain of at most 3 x 128 x 3 entries, way numbers 0 to 2 in the 2-bit way field.
+The plan was then changed as each row says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - W1
+     - serious
+     - The first plan put the nine SRAMs in one row at the north edge in about 75 um of the 115 um width. With pin channels the row needs about 126 um at the narrowest channel and about 145 um at A0's 16.15 um channel, against a core about 116.5 um wide before any strip, and a staggered row fails the same way.
+     - A0's table columns (32.87 um each, 98.6 um for three), ways 0 and 1 facing each other at the north edge and way 2 at the south edge under one of them, the free quarter beside the strip that needs the area. The widths are shown to add up in the plan.
+     - the derivative's floorplan check (SRAM count, orientation, flush edges, channels, halos, pin sides, 54% at the start) and placement trial w3-trial-1 with its congestion map and picture
+   * - W2
+     - serious
+     - The derivative was planned through A0's stages with no closing step, but no routed database of this flow has met 160 ps without one (A0 197.8 ps, and the grade, repaired to 123 ps, still had three nets of 160 to 170.5 ps and -1.7 ps of setup before its ECO round).
+     - The grade's closing sequence: repair to 123 ps with ``repair_design`` last, a second repair round after global routing, the B0 preview on the routed database, and one round of the ECO script on the routed database, whose result is signed off.
+     - the B0 preview on the routed database, and the sign-off of the ECO round's database
+   * - W3
+     - serious
+     - The limits had no die-area goal, so a trial that widened the core to fit the one-row arrangement (about 145.5 x 71.28 um, 43% at the start, aspect 2.0) would pass sign-off.
+     - The outline follows A0's rule from the derivative's first synthesis and is frozen in the floorplan script. The floorplan check holds 54% at the start and the 1.6:1 core from the first placement, and an outline check holds the frozen die box. The die-area goal joins the locked limits after the first full pass, before the derivative is released.
+     - the derivative's floorplan and outline checks, and ``signoff run`` with the die-area goal at the release
+   * - W4
+     - minor
+     - The ID register reads A0's value, so software cannot tell a 384-entry table from a 512-entry one.
+     - The derivative's ID register reads 0x46424403, given in the interface document.
+     - the derivative's ``regs`` and ``drift`` runs, which read the ID
+   * - W5
+     - minor
+     - The hand-off views carry the cell name ``whinchat_fbd`` with another footprint than A0's (119.61 x 75.6 um against 132.62 x 84.24 um).
+     - The views are delivered as a library of their own, and the integration notes say so.
+     - the views check of the derivative
+   * - W6
+     - minor
+     - A0's floorplan stage uses fixed core numbers and places ways 0 and 1 north and 2 and 3 south, and its SRAM clock branch assumes that placement, so editing them would change A0's GDS.
+     - The derivative has a floorplan script of its own (``flow/scripts/floorplan_w3.tcl``). The clock-tree stage finds the SRAMs and their tables by query and places each branch buffer from the SRAM's own position, so it serves both without a change. A0's scripts stay as they are.
+     - A0's and B0's GDS equal to signoff-7's at the next clean ``make signoff``
+   * - W7
+     - minor
+     - The derivative's routing and ECO round add about an hour of 12-thread sessions to ``make signoff`` (3 h 47 min for three designs).
+     - Thread counts planned so that ``make signoff`` of four designs ends within about 5 hours.
+     - the clean ``make signoff`` of the release
+   * - W8
+     - minor
+     - ``cells = 30000`` lets synthesis hold up to 1.5 times that, about three times the planned count.
+     - Kept, since it is the convention of A0's and the grade's limits (a ceiling of twice the estimate). The plan gives the synthesized count against the planned 15,000.
+     - the synthesis of the derivative (14,316 standard cells, run w3-trial-1)

@@ -199,3 +199,44 @@ The drain and seed rules move from stage X to stage K as the interface document'
 The port flip-flops of the fail stream are on the free ``clk`` in the grade, so the block draws clock power on every cycle, with or without traffic.
 In runs 1ghz-signoff-1 and signoff-7 the mean ``clk`` arrival at the grade's registers was 270.6 ps at SS, 198.3 ps at TT and 157.8 ps at FF, and the ``cfg_clk`` arrival 64.7 ps at SS.
 ``make 1ghz-views`` writes the grade's views into ``build/views/1ghz/`` with the files of the table above, and ``make 1ghz-views-check`` read them back within 0.2 ps of the grade's sign-off slacks in both runs; the GDS, abstract, netlist and Liberty models of signoff-7 equal those of 1ghz-signoff-1.
+
+Three-way derivative
+--------------------
+
+The derivative ``whinchat_fbd_w3`` has the ports, pin sides, clocks, latency and register map of A0 on a smaller outline of its own, with nine SRAMs.
+Its views carry the top name ``whinchat_fbd``, like A0's, but with another footprint, so they are delivered as a library of their own and must not be mixed with A0's or B0's views in one library.
+An integrator of the derivative must allow for the differences below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - A0 and B0
+     - derivative
+   * - die
+     - 132.62 x 84.24 um
+     - 119.61 x 75.6 um
+   * - SRAMs
+     - twelve ``fakeregfile_128x64``
+     - nine ``fakeregfile_128x64``
+   * - entries of each fail table
+     - 512 (four ways)
+     - 384 (three ways)
+   * - ID register
+     - 0x46424401
+     - 0x46424403
+   * - register pins
+     - under the east strip
+     - under the east strip and the cluster table's free quarter, from x = 103.06 um
+   * - hold uncertainty and data-net transition signed off
+     - 5 ps and 250 ps (A0), 10 ps and 160 ps (B0)
+     - 10 ps and 160 ps
+   * - constraints signed off with
+     - ``whinchat_fbd_func.sdc`` (A0), ``whinchat_fbd_b0_func.sdc`` (B0), and the shift files
+     - ``whinchat_fbd_w3_func.sdc``, ``whinchat_fbd_w3_shift.sdc``
+   * - database, views
+     - ``build/flow/``, ``build/eco/``; ``build/views/a0/``, ``build/views/b0/``
+     - ``build/w3/eco/final.odb`` (the routed database after its ECO round); ``build/views/w3/``
+
+Software reads the ID register to tell the derivative from A0, and a drain of every table gives at most 1,152 entries with way numbers 0 to 2.
+The port budgets, the crossing bound and the reset timing are A0's.

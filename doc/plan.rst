@@ -629,3 +629,189 @@ A parameter or a define in ``rtl/`` is not used, because Yosys derives internal 
 The testbench is not changed for the grade.
 It takes the period, the vectors, the gate list and every edge count from the vector set, and the reference model writes the grade's set in ``tests/cases/1000ps`` with the grade's stage K, its reset copies and its gate list without ``i0``, while its defaults keep A0's set.
 The model's grade option places stage K where the RTL has it, rather than adding cycles after stage F.
+
+Three-way derivative
+--------------------
+
+The derivative ``whinchat_fbd_w3`` is A0 with ``WAYS`` = 3, for dies that need fewer fail-table entries.
+Each table holds 128 sets of three ways (384 entries) in three SRAMs, so the block has nine ``fakeregfile_128x64``.
+It has A0's function, ports, clocks, modes, pin sides, pipeline and latency of 7 cycles, and one record a cycle, and the specification accepts three ways with the same throughput.
+It is built from A0's RTL through the same stages to GDS on an outline of its own, and it is signed off on the guard band of the B0 stepping from the start: 10 ps of hold uncertainty, 160 ps of data-net transition and 100 ps on clock nets, with 40 ps of setup uncertainty and 5% OCV at 1.25 ns.
+Port delays, the crossing bound and the 2.5 mW of each SRAM are A0's.
+The configuration is ``signoff/whinchat_fbd_w3.toml`` with the constraints ``constraints/whinchat_fbd_w3_func.sdc`` and ``_shift.sdc``, and the derivative builds into ``build/w3/``.
+What it shows at its ports and registers is in the interface document (section *Three-way derivative*).
+
+RTL
+~~~
+
+``design_w3.json`` lists two files of the derivative's own beside A0's unchanged units of ``rtl/``.
+``rtl/w3/whinchat_fbd.v`` is A0's top with ``WAYS`` = 3 as its default, since the bench may not override a parameter, and ``rtl/w3/fbd_regs.v`` is A0's register file with the ID value 0x46424403.
+Every other unit takes ``WAYS`` from the top, and the way field of a drain event keeps its two bits.
+``rtl/``, ``rtl/1ghz/`` and every file that A0, B0 and the grade are built from stay as they are.
+Synthesized again in this checkout, A0's and the grade's netlists were equal to those of run signoff-7 apart from the checkout path in the source attributes.
+
+Size
+~~~~
+
+The first synthesis of the derivative (run w3-trial-1) gave 14,316 standard cells and 1,878 flip-flops, against the planned 15,000 cells and the limits' ceiling of 30,000.
+The cell area is 1,818.5 um\ :sup:`2` by the LEF sizes of the cells, 1,844.0 um\ :sup:`2` with one tie cell for each tied pin.
+A0 has 16,562 standard cells, so the fourth way of each table costs about 2,250 cells, most of them in the hit compare, the forward select and the write-back of the tables.
+
+Outline
+~~~~~~~
+
+The outline follows A0's rule and was derived once from the first synthesis, then frozen in ``flow/scripts/floorplan_w3.tcl`` as fixed numbers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+     - source
+   * - standard cells and tie cells
+     - 1,844.0 um\ :sup:`2`
+     - synthesized netlist, run w3-trial-1
+   * - SRAMs
+     - 2,528.1 um\ :sup:`2`
+     - 9 x 8.36 x 33.6 um
+   * - taps
+     - 0.8% of the core
+     - A0's first floorplan
+   * - core area
+     - (1,818.5 + 25.5 + 2,528.1) / (0.54 - 0.008) = 8,218 um\ :sup:`2`
+     -
+   * - core height
+     - 71.28 um (33 groups of eight rows)
+     - square root of area / 1.6, rounded to a multiple of 2.16 um
+   * - core width
+     - 115.29 um
+     - area / height, on the 0.054 um site grid
+   * - core aspect
+     - 1.617
+     -
+   * - die
+     - 119.61 x 75.6 um, 9,042.5 um\ :sup:`2`
+     - core plus 2.16 um on every side
+
+The floorplan stage of run w3-trial-1 read a starting utilization of 54.00%, with taps at 0.79% of the core.
+The die area joins the derivative's locked limits once the first full pass has fixed it.
+
+Tables
+~~~~~~
+
+Nine SRAMs in columns of their own do not fit the width: four facing pairs and one SRAM alone need about 126 um at the narrowest pin channel and about 145 um at A0's 16.15 um channel, before any strip.
+The derivative therefore keeps A0's table columns, two SRAM widths and a 16.15 um channel (32.87 um), and stacks an SRAM under one of the north pair.
+Ways 0 and 1 of each table face each other across the channel at the north edge, way 0 mirrored (MY) with its pins to the east and way 1 as drawn.
+Way 2 stands at the south edge under one of them, in the same orientation, so its pins face the same channel.
+The two SRAMs of a column leave 71.28 - 67.2 = 4.08 um between them, which holds the two halos and seven rows for buffers, but no table logic.
+The quarter of the column without an SRAM and the channel hold the table's merge and classify logic.
+That free quarter lies next to the strip that needs the area: the row table's at the west, beside the ingress, and the cluster table's at the east, beside the formatter and the register pins.
+The column table's way 2 stands under its way 0, so it backs onto the row table's way 2 and the two abut, as the north SRAMs of neighbouring tables do.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - west edge (um)
+     - width (um)
+     - north half
+     - south half
+   * - west strip
+     - 2.16
+     - 9.67
+     - I0 flops, ``fbd_ingress``, ``fbd_index``
+     - the same
+   * - ``u_row_table``
+     - 11.83
+     - 32.87
+     - way 0, channel, way 1
+     - free quarter (8.36 um), channel, way 2
+   * - ``u_col_table``
+     - 44.69
+     - 32.87
+     - way 0, channel, way 1
+     - way 2, channel, free quarter
+   * - ``u_clu_table``
+     - 77.56
+     - 32.87
+     - way 0, channel, way 1
+     - way 2, channel, free quarter
+   * - east strip
+     - 110.42
+     - 7.03
+     - ``fbd_format``, ``fbd_regs``, ``fbd_cfg_port``, O flops
+     - the same
+
+The widths add up to the core: 9.67 + 3 x 32.87 + 7.03 = 115.29 um.
+The strips share the 16.69 um left by the tables in A0's proportion (58 to 42).
+The halos (1.08 um), the channel blockage at half density beside the SRAMs for their hold buffers, and the pin-access figures of a channel are A0's (section *Floorplan* of the floorplan document).
+The record crosses from west to east through the channels, the free quarters and the band between the north and south SRAMs, and over the SRAMs on M5 to M7.
+
+Pins
+~~~~
+
+The pins are placed by A0's rules on the derivative's outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layer
+     - placement
+   * - west
+     - ``s_axis_*`` (178)
+     - M4
+     - over the core height in bit order, 0.384 um apart (eight M4 tracks)
+   * - east
+     - ``m_axis_*`` (66)
+     - M4
+     - over the core height in bit order, 1.056 um apart (22 M4 tracks)
+   * - south
+     - ``clk``, ``scan_en``, ``rst_n``, and ``scan_in[6:0]``, ``scan_out[6:0]``
+     - M5
+     - ``clk`` at the middle of the edge, a scan pair in each seventh of the core width
+   * - south
+     - ``cfg_*``, ``scan_in[7]``, ``scan_out[7]`` (88)
+     - M5
+     - under the east strip and the cluster table's free quarter, from x = 103.06 to 116.45 um
+
+The east strip alone leaves 5 um for the 88 register pins, which need 8.4 um at two M5 tracks apart, so their region also takes the free quarter of the cluster table, where no SRAM stands at the south edge.
+
+Power grid
+~~~~~~~~~~
+
+The grid is A0's pattern (power grid document), derived again for nine SRAMs.
+Each SRAM still draws 2.5 mW, 4.0 mA at 0.63 V, and the M5 pitch of 4.05 um still puts at least two straps of each net across the 8.26 um supply stripe of every SRAM, wherever the SRAM stands, so the drop over an SRAM is A0's hand budget of 5.5 mV, 0.87% of 0.63 V.
+Way 2 stands alone at the south edge, with rows on one side only, which lowers the load around it.
+The straps above M5 span the narrower die with the same pitches, so the M9 pins take the load of 22.5 mW of SRAMs in place of 30 mW.
+The flow's own analysis on the placed database of run w3-trial-1 read 1.32% on VDD and 1.30% on VSS at SS against the limit of 2%, with 28.3 mW in all at 0.2 toggles a cycle.
+
+Budgets
+~~~~~~~
+
+The timing budgets of *Timing budgets* hold unchanged at 1.25 ns.
+A table has one way fewer in its hit compare, victim select and forward select, so the read path and the merge loop are shorter than A0's.
+The placement trial keeps at least 62.5 ps (5% of the period) on every timing group for the tree and routing, as the grade's plan keeps 50 ps at 1.0 ns.
+Hold is repaired against 10 ps of uncertainty at every repair after the tree, SRAM inputs included, as in the grade.
+Hold buffers are expected at about A0's 2.4% plus B0's 198 cells, under 4% of cell area, and SLVT at A0's 1.5% of cells.
+
+Closing
+~~~~~~~
+
+No routed database of this flow has met 160 ps of data-net transition without a step after routing (A0 ended at 197.8 ps, and the grade, repaired to 123 ps, still needed a round of the ECO script).
+The derivative therefore uses the grade's closing sequence.
+
+#. Every repair aims data nets at 123 ps (``REPAIR_SLEW_MARGIN`` = 23) and ends with ``repair_design``.
+#. Placement repair keeps 62.5 ps of setup on every path (``PLACE_SETUP_MARGIN``).
+#. Global routing repairs twice, the second time on the legalized and rerouted result of the first (``GLOBAL_ROUTE_REPAIRS`` = 2).
+#. The B0 preview runs on the routed database and lists every data net over 160 ps and every hold endpoint short with 10 ps of uncertainty.
+#. One round of the ECO script runs on the routed database with the derivative's constraints, with its setup step of resizing and threshold-voltage swaps (``ECO_SETUP_MARGIN`` = 5), and its result is the database that is signed off.
+
+A0, B0 and the grade unchanged
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+What the flow does differently for the derivative is set by variables that only its targets give (``make w3-*``).
+Its floorplan is a script of its own, selected by ``FLOORPLAN_SCRIPT``, and the clock-tree stage finds the SRAMs and their tables by query, so it places the SRAM branch of either arrangement without a change.
+The floorplan check takes the way count from the build and, at three ways, holds way 2 under way 0 or way 1 in the same orientation.
+A0's, B0's and the grade's floorplan, power-grid and clock-tree commands stay as they are.

@@ -117,7 +117,13 @@ foreach inst [$block getInsts] {
     lappend srams $inst
   }
 }
-check {[llength $srams] == 12} "[llength $srams] SRAMs instead of 12"
+# A0 and the grade have four ways of a table, the three-way derivative three
+set ways 4
+if { [info exists ::env(FLOORPLAN_WAYS)] } {
+  set ways $::env(FLOORPLAN_WAYS)
+}
+set sram_count [expr {3 * $ways}]
+check {[llength $srams] == $sram_count} "[llength $srams] SRAMs instead of $sram_count"
 
 set table_order {u_row_table u_col_table u_clu_table}
 set halo 1.08
@@ -134,8 +140,11 @@ foreach inst $srams {
   set y1 [microns [$box yMax]]
   dict set sram_box $table $way [list $x0 $y0 $x1 $y1]
   set orient [$inst getOrient]
-  set wanted [expr {$way % 2 == 0 ? "MY" : "R0"}]
-  check {$orient == $wanted} "$name is $orient, not $wanted"
+  dict set sram_orient $table $way $orient
+  if { $ways == 4 || $way < 2 } {
+    set wanted [expr {$way % 2 == 0 ? "MY" : "R0"}]
+    check {$orient == $wanted} "$name is $orient, not $wanted"
+  }
   check {[$inst getPlacementStatus] == "FIRM" || [$inst getPlacementStatus] == "LOCKED"} \
     "$name is not fixed"
   if { $way < 2 } {
@@ -153,7 +162,23 @@ foreach table $table_order {
     fail "$table has no SRAMs"
     continue
   }
-  foreach {pin_east pin_west} {0 1 2 3} {
+  # with three ways, way 2 stands under way 0 or way 1 and faces the same channel
+  if { $ways == 3 && [dict exists $sram_box $table 2] } {
+    set south_x0 [lindex [dict get $sram_box $table 2] 0]
+    set above ""
+    foreach way {0 1} {
+      if { [dict exists $sram_box $table $way] && abs([lindex [dict get $sram_box $table $way] 0] - $south_x0) < 0.001 } {
+        set above $way
+      }
+    }
+    check {$above != ""} "$table way 2 stands under neither way 0 nor way 1"
+    if { $above != "" } {
+      set orient [dict get $sram_orient $table 2]
+      set wanted [dict get $sram_orient $table $above]
+      check {$orient == $wanted} "$table way 2 is $orient, not $wanted like way $above above it"
+    }
+  }
+  foreach {pin_east pin_west} [expr {$ways == 4 ? {0 1 2 3} : {0 1}}] {
     if { ![dict exists $sram_box $table $pin_east] || ![dict exists $sram_box $table $pin_west] } {
       fail "$table lacks way $pin_east or $pin_west"
       continue

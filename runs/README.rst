@@ -334,5 +334,23 @@ Area is standard cells, taps and SRAMs as ``report_design_area`` gives it.
      - 0
      - 63.85% utilization, 3,096.1 of standard cells, 1.8% SLVT, 14 cells added
      - signoff-7.rst
+   * - w3-trial-1
+     - three-way derivative: synthesis (14,316 cells), outline derived and frozen (115.29 x 71.28 um core, 54.00% at the start), floorplan and detailed placement with 62.5 ps of setup margin; floorplan and outline checks and the early sign-off passed; every timing group at +192.5 ps or more
+     - +192.5 (sign-off constraints)
+     - 0.0
+     - -8.3 (not repaired before the tree)
+     - 0 (12 extra iterations)
+     -
+     - 61.45% utilization, 15,713 cells, 1.8% SLVT
+     - w3-trial-1.rst
+   * - w3-cts-1
+     - three-way derivative: clock tree; SRAM clock 66 to 70 ps ahead of the registers at SS, port registers within 16.4 ps of the mean, 895 hold buffers at 10 ps uncertainty
+     - +95.6 (sign-off constraints); +17.8 (flow-only scan_en path)
+     - 0.0
+     - +4.6 (FF, 10 ps uncertainty)
+     -
+     -
+     - 63% utilization
+     - w3-cts-1.rst
 
 place-2 took over the fixes found in place-1 (gain-based buffering, no blockages at legalization, tie cells counted in the outline) and made no decision of its own.

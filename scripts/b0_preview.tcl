@@ -59,9 +59,9 @@ set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "b0-preview %s, %s: %s; %d hold endpoints short with 10 ps of uncertainty, %d at SRAM inputs and %d elsewhere, worst hold slack %.1f ps" \
   $session $clocks $slew_text [expr {$at_sram + $elsewhere}] $at_sram $elsewhere $worst_hold]
 
-# a report for A0, and for B0 and the 1 GHz grade, whose limits these are, a check
-if { $revision in {b0 1ghz} && ($over > 0 || $at_sram + $elsewhere > 0) } {
-  set design [expr {$revision == "b0" ? "B0" : "the 1 GHz grade"}]
+# a report for A0, and for B0, the 1 GHz grade and the three-way derivative, whose limits these are, a check
+if { $revision in {b0 1ghz w3} && ($over > 0 || $at_sram + $elsewhere > 0) } {
+  set design [dict get {b0 B0 1ghz "the 1 GHz grade" w3 "the three-way derivative"} $revision]
   puts "b0-preview $session: FAIL, $design misses its transition or hold limit"
   exit 1
 }

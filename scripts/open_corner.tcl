@@ -7,10 +7,10 @@ foreach name {CHECK_DB CHECK_CORNER CHECK_MODE CHECK_WORK PLATFORM_DIR} {
 set check_db $::env(CHECK_DB)
 set corner $::env(CHECK_CORNER)
 set mode $::env(CHECK_MODE)
-# B0 and the 1 GHz grade are checked against their own constraints, 10 ps of hold
-# uncertainty and 160 ps of transition
+# B0, the 1 GHz grade and the three-way derivative are checked against their own constraints,
+# 10 ps of hold uncertainty and 160 ps of transition
 set revision [expr {[info exists ::env(CHECK_REVISION)] ? $::env(CHECK_REVISION) : "a0"}]
-set sdc_stems {a0 whinchat_fbd b0 whinchat_fbd_b0 1ghz whinchat_fbd_1ghz}
+set sdc_stems {a0 whinchat_fbd b0 whinchat_fbd_b0 1ghz whinchat_fbd_1ghz w3 whinchat_fbd_w3}
 if { ![dict exists $sdc_stems $revision] } {
   puts "FAIL: revision $revision is unknown"
   exit 2
@@ -104,7 +104,12 @@ foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
   }
 }
 read_sdc $sdc_file
-set_propagated_clock [all_clocks]
+
+# a placed database without a tree is timed with ideal clocks, as the flow times it there, since
+# one unbuffered clock net to every register would give nanoseconds of false skew
+if { $::clock_tree_built } {
+  set_propagated_clock [all_clocks]
+}
 
 # pins of the clock network, traced from the clock ports through buffers, inverters and clock gates
 proc clock_network { ports } {

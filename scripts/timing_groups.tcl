@@ -1,7 +1,8 @@
-# worst path of each timing group of the 1 GHz grade's plan (Budgets at 1.0 ns), a report and
-# not one of the checks: setup at SS, hold at FF and both at TT, on the database opened by
-# open_corner.tcl (one corner, extracted parasitics, propagated clocks)
-# a pattern that matches nothing, or a group without a path, fails the session
+# worst path of each timing group, a report and not one of the checks: setup at SS, hold at FF and both
+# at TT, on the database opened by open_corner.tcl (one corner, extracted parasitics or the placement
+# estimate, propagated clocks). The groups are those of the 1 GHz grade's plan (Budgets at 1.0 ns), and for
+# A0, B0 and the three-way derivative the same groups without stage K and the reset copies, which only
+# the grade has. A pattern that matches nothing, or a group without a path, fails the session.
 source [file dirname [info script]]/open_corner.tcl
 set delays [dict get {SS max TT {max min} FF min} $corner]
 
@@ -12,23 +13,29 @@ proc matching { kind pattern } {
   if { [llength $found] == 0 } { lappend ::empty "$kind $pattern" }
   return $found
 }
+set sram_count [expr {$revision == "w3" ? 9 : 12}]
 set srams [get_cells -filter "ref_name == fakeregfile_128x64" *]
-if { [llength $srams] != 12 } { lappend empty "[llength $srams] of 12 SRAMs" }
+if { [llength $srams] != $sram_count } { lappend empty "[llength $srams] of $sram_count SRAMs" }
 set sram_inputs [get_pins -of_objects $srams -filter "direction == input"]
 set m_regs [matching get_cells {u_*_table.m_*}]
 set x_regs [matching get_cells {u_index.x_* u_*_table.x_*}]
 set i1_regs [matching get_cells u_ingress.i1_*]
-set k_regs [matching get_cells u_index.k_*]
-set groups [list \
-  k_stage      [list -from $i1_regs -to $k_regs] \
-  x_flags      [list -from $k_regs -to $x_regs] \
+if { $revision == "1ghz" } {
+  set k_regs [matching get_cells u_index.k_*]
+  set front [list \
+    k_stage      [list -from $i1_regs -to $k_regs] \
+    x_flags      [list -from $k_regs -to $x_regs] \
+    reset_copies [list -from [matching get_cells *reset_copy*]]]
+} else {
+  set front [list x_flags [list -from $i1_regs -to $x_regs]]
+}
+set groups [list {*}$front \
   sram_address [list -to $sram_inputs] \
   sram_to_m    [list -from $srams -to $m_regs] \
   merge_loop   [list -from $m_regs -to $m_regs] \
   x_to_m       [list -from $x_regs -to $m_regs] \
   i0_to_i1     [list -from [matching get_cells i0_*] -to $i1_regs] \
   counters     [list -to [matching get_cells u_regs.*counter*]] \
-  reset_copies [list -from [matching get_cells *reset_copy*]] \
   reset_sync   [list -from [matching get_cells u_reset_sync.*]] \
   s_axis_in    [list -from [matching get_ports s_axis*]] \
   m_axis_out   [list -to [matching get_ports m_axis*]] \

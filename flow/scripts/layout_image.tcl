@@ -19,5 +19,12 @@ if { [info exists ::env(IMAGE_WIRES)] } {
   gui::set_display_controls "Instances/Physical/*" visible false
 }
 
+# the placement's routing demand estimate (RUDY) over the cell outlines, for a congestion map
+if { [info exists ::env(IMAGE_CONGESTION)] } {
+  gui::set_display_controls "Instances/StdCells/*" visible false
+  gui::set_display_controls "Heat Maps/Estimated Congestion (RUDY)" visible true
+  gui::set_heatmap RUDY ShowLegend 1
+}
+
 save_image -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] \
   -width 700 $::env(IMAGE_FILE)
