@@ -76,14 +76,15 @@ ci:
 # every result from the sources to GDS, A0 and then B0 by the ECO, then the sign-off command on both,
 # the project's own checks, the floorplan check and the ECO check, and the hand-off views of both.
 # A0's sign-off and checks run beside the ECO, and B0's beside A0's views, each into a log of its own.
-# The 1 GHz grade's chain (1ghz-signoff) runs beside all of it into a log of its own. Every session
-# holds its pinned thread count in the pool of Makefile.flow, so that together they use no more
-# threads than the machine has cores.
+# The 1 GHz grade's chain (1ghz-signoff) and the three-way derivative's (w3-signoff) run beside all of
+# it, each into a log of its own. Every session holds its pinned thread count in the pool of
+# Makefile.flow, so that together they use no more threads than the machine has cores.
 SIGNOFF_LOGS := build/signoff/logs
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS); status=0; \
 	$(MAKE) --no-print-directory 1ghz-signoff > $(SIGNOFF_LOGS)/1ghz.log 2>&1 & grade=$$!; \
+	$(MAKE) --no-print-directory w3-signoff > $(SIGNOFF_LOGS)/w3.log 2>&1 & derivative=$$!; \
 	$(MAKE) --no-print-directory final || status=1; \
 	if [ $$status -eq 0 ]; then \
 	  $(MAKE) --no-print-directory signoff-a0 > $(SIGNOFF_LOGS)/a0.log 2>&1 & a0=$$!; \
@@ -99,7 +100,8 @@ signoff:
 	  fi; \
 	fi; \
 	wait $$grade || { status=1; echo "signoff: the 1 GHz grade's chain failed"; }; \
-	cat $(SIGNOFF_LOGS)/1ghz.log; \
+	wait $$derivative || { status=1; echo "signoff: the three-way derivative's chain failed"; }; \
+	cat $(SIGNOFF_LOGS)/1ghz.log $(SIGNOFF_LOGS)/w3.log; \
 	echo "signoff: make signoff ended with status $$status"; \
 	exit $$status
 
@@ -143,4 +145,4 @@ release:
 
 clean:
 	rm -rf build/signoff build/flow build/eco build/orfs build/cases_check build/checks build/views build/1ghz \
-		build/threads
+		build/w3 build/threads

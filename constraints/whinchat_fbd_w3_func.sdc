@@ -18,6 +18,11 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 # scan_en is held at 0, except in the flow, which sets SCAN_EN_FREE so that shift paths are repaired as well
 if {!([info exists ::env(SCAN_EN_FREE)] && $::env(SCAN_EN_FREE))} {
     set_case_analysis 0 [get_ports scan_en]
+} else {
+    # scan_en changes only in shift mode, where both clocks run at 10 ns and the shift constraints time it, so the
+    # flow drops its setup check into the cfg_clk registers, which the 1250 ps crossing bound would otherwise
+    # hold to 625 ps after the port's 625 ps and the register clock (-55 ps at global route in run w3-route-1, before this line)
+    set_false_path -setup -from [get_ports scan_en] -to [get_clocks cfg_clk]
 }
 
 # drivers and loads

@@ -92,3 +92,10 @@ Worst path of each group with propagated clocks (``make w3-timing-groups`` on th
 The SRAM clock lead of about 70 ps adds to the read path (+338.2 ps, up from +309.2 ps with ideal clocks) and takes from the address and write paths (+311.3 ps, down from +408.6 ps), which keep far more than they need.
 The worst setup path is now the synchronized reset into the I1 clock gate enable (+95.6 ps), whose gate sits at the root of its branch and so sees the full insertion delay of the registers it launches from, as in A0.
 The flow's own setup report, which leaves ``scan_en`` free, gave +17.8 ps on ``scan_en`` into the ``cfg_clk`` hold registers under the 1,250 ps crossing bound, a path that sign-off holds at 0 in func mode and times at 10 ns in shift.
+
+Rebuilt
+-------
+
+This tree was built before the functional constraints dropped the flow-only setup check of ``scan_en`` into the ``cfg_clk`` registers (run w3-route-1), and the chain was then rebuilt from synthesis.
+The rebuilt tree had one pad buffer and a lead of 63.1 ps at SS and 34.5 ps at FF, and the flow's own report gave +96.2 ps of setup and +5.4 ps of hold at FF.
+Its worst paths per group are in the record of w3-route-1.

@@ -103,3 +103,9 @@ Sign-off
 
 ``signoff run signoff/whinchat_fbd_w3.toml --early build/w3/flow/detail_place.odb`` gave SIGNOFF PARTIAL with nothing failed: lock 3 of 3 (the derivative's limits equal the locked ones), placement 2 of 2, constrained 19 of 19, sdc 23 of 23 and exceptions 3 of 3.
 It noted that ``rst_n`` and ``cfg_rst_n`` are timed by ``set_max_delay`` alone, as in A0.
+
+Rebuilt
+-------
+
+The first global route after this placement (run w3-route-1) spent its repair rounds on ``scan_en`` into the ``cfg_clk`` registers, a path that exists only in the flow, so the derivative's functional constraints now drop that setup check in the flow's branch, as the grade's do, and the whole chain was rebuilt from synthesis.
+The rebuilt placement kept every group at +179.1 ps or more at SS (I1 to X again the worst), and the outline, floorplan and congestion figures above are the same stage's.
