@@ -352,5 +352,14 @@ Area is standard cells, taps and SRAMs as ``report_design_area`` gives it.
      -
      - 63% utilization
      - w3-cts-1.rst
+   * - w3-route-1
+     - three-way derivative: the first global route spent its repair on a flow-only ``scan_en`` path (-55 ps), whose setup check the flow's constraints now drop; rebuilt from synthesis, global route without overflow, detailed route without violation, final and GDS; B0 preview: one data net at 205.9 ps, no hold endpoint short
+     - +15.7 (reset synchronizer into the O gate)
+     - 0.0
+     - +4.7 (FF, 10 ps uncertainty)
+     - 0 (15 extra iterations)
+     - 0
+     - 64% utilization
+     - w3-route-1.rst
 
 place-2 took over the fixes found in place-1 (gain-based buffering, no blockages at legalization, tie cells counted in the outline) and made no decision of its own.

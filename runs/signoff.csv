@@ -51,3 +51,20 @@ whinchat_fbd_b0,setup_slack_ns,0.139475
 whinchat_fbd_b0,synth_cells,19744
 whinchat_fbd_b0,timed_endpoints,9742
 whinchat_fbd_b0,wire_length_um,244883
+whinchat_fbd_w3,bench_cycles,7518
+whinchat_fbd_w3,bench_latency_cycles,7
+whinchat_fbd_w3,bench_records_per_cycle,1
+whinchat_fbd_w3,cell_area_um2,2693.26
+whinchat_fbd_w3,core_area_um2,8217.87
+whinchat_fbd_w3,die_area_um2,9042.52
+whinchat_fbd_w3,excepted_endpoints,1432
+whinchat_fbd_w3,exceptions,14
+whinchat_fbd_w3,hold_slack_ns,0.004514
+whinchat_fbd_w3,latency_spread_cycles,0
+whinchat_fbd_w3,max_delays_ns,1.25
+whinchat_fbd_w3,period_ns,1.25
+whinchat_fbd_w3,power_mw,68.5376
+whinchat_fbd_w3,setup_slack_ns,0.016197
+whinchat_fbd_w3,synth_cells,14316
+whinchat_fbd_w3,timed_endpoints,9202
+whinchat_fbd_w3,wire_length_um,200208
