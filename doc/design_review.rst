@@ -174,6 +174,10 @@ Three-way derivative
 The plan of the three-way derivative (implementation plan, section *Three-way derivative*) was reviewed against the specification, the plan and the built A0's documents, looking for faults between the parts.
 The function at three ways was worked through and found sound: overflow at a set's fourth distinct key, a drain of at most 3 x 128 x 3 entries, way numbers 0 to 2 in the 2-bit way field.
 The plan was then changed as each row says.
+The derivative's floorplan check passed on its placed database (w3-trial-1) and on its final database, with the outline check of the frozen die box (W1, W3).
+The B0 preview failed on the routed database with one data net at 205.9 ps and passed in all six sessions after the ECO round, whose database gave ``SIGNOFF PASS`` (W2, runs w3-route-1 and w3-signoff-1).
+The ``regs`` and ``drift`` runs read 0x46424403 from the ID register on the RTL and on both netlists (W4), and the views check read the derivative's views back within 0.7 ps of its sign-off slacks (W5).
+W6 and W7 are covered only by the next clean ``make signoff`` of all four designs, which has not been run.
 
 .. list-table::
    :header-rows: 1

@@ -815,3 +815,11 @@ What the flow does differently for the derivative is set by variables that only 
 Its floorplan is a script of its own, selected by ``FLOORPLAN_SCRIPT``, and the clock-tree stage finds the SRAMs and their tables by query, so it places the SRAM branch of either arrangement without a change.
 The floorplan check takes the way count from the build and, at three ways, holds way 2 under way 0 or way 1 in the same orientation.
 A0's, B0's and the grade's floorplan, power-grid and clock-tree commands stay as they are.
+
+Build time
+~~~~~~~~~~
+
+``make signoff`` runs the derivative's chain (``make w3-signoff``) beside A0's, B0's and the grade's, with its stages at 3 threads and its detailed routing and ECO round at 12, and the thread counts of the other three unchanged.
+Sessions at 12 threads take 12 of the pool's 15 slots, so they run one after another: in signoff-7 A0's routing took 43 minutes, B0's two ECO rounds 35 and 30 and the grade's routing and ECO round 36 and 25.
+The derivative adds its routing (38 minutes in w3-route-1) and its ECO round (33 minutes), so the sessions at 12 threads come to about 4 hours in all, and with the stages before the first routing and the sign-off runs after the last ECO round ``make signoff`` of the four designs is planned at about 5 hours.
+That figure is an estimate from the sessions above, since the run of four designs has not been made.

@@ -12,6 +12,7 @@ A0 is closed on the base figures of the specification and B0 is A0 after a hold 
 A 1 GHz speed grade, `whinchat_fbd_1ghz`, is built from its own RTL in `rtl/1ghz/` (stage K added, latency 8) through the same flow to GDS on A0's outline, pins and SRAM placement, and signed off on the database of its ECO stage.
 In run signoff-7, `make signoff` from a clean clone of commit de6a524 with the locked limits compared built all three side by side; each gave `SIGNOFF PASS` in both modes at SS, TT and FF and passed the project's own checks and the floorplan check, B0 also the ECO check, and the views of all three read back with the sign-off slacks.
 `signoff run --release` then gave `SIGNOFF PASS` on all three (`runs/signoff-7.rst`).
+A three-way derivative, `whinchat_fbd_w3`, is A0's RTL with three ways per table (nine SRAMs, 384 entries a table) on an outline of its own, signed off on B0's guard band; it is built to GDS and passes `signoff run`, but not yet every check of the project's own, and it is not released (see *Three-way derivative*).
 
 The RTL of A0 and B0 is frozen as of commit 23d2a9a, the RTL of every routed run of theirs; B0 changes no RTL and no test, releases 1.1 to 1.3 changed no RTL of A0 and B0 and no command or setting that their layouts are built with, and the grade's RTL is a set of copies in `rtl/1ghz/` that leaves `rtl/` as it is.
 The outline is frozen too: the floorplan stage takes the core of 128.304 x 79.92 um that 54% starting utilization gave at RTL freeze.
@@ -20,35 +21,36 @@ The outline is frozen too: the floorplan stage takes the core of 128.304 x 79.92
 
 Figures are those of `signoff run` and of the project's own checks in run signoff-7 (commit de6a524) on each final database with extracted parasitics; they equal signoff-6's for A0 and B0 and 1ghz-signoff-1's for the grade.
 The grade's limits are those of B0 at a period of 1.0 ns: setup uncertainty 40 ps, hold uncertainty 10 ps, data-net transition 160 ps.
+The derivative's figures are from its working build (run w3-signoff-1, commit e63f93b), repeated by `make w3-signoff` in a clean clone; its limits are those of B0 at 1.25 ns, and it is not released.
 
-| target | limit | A0 | B0 | 1 GHz grade |
-|---|---|---|---|---|
-| throughput | 1 record per cycle | 1.0 (bench `+test=workload`) | 1.0 | 1.0 |
-| latency, equal for every record | at most 9 cycles | 7 in every run | 7 in every run | 8 in every run |
-| mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 (19 of 20 without the gating testbench, as at a release) | the same | 30 of 30, 19 of 20 (18 of 20 without the gating testbench) |
-| RTL coverage | 90% of lines and branches | 100% and 100% | the same | 100% and 100% |
-| gate-level runs | every run on both netlists | 24 of 24 items (12 runs) | 24 of 24 items | 24 of 24 items |
-| standard cells | planned 17,000, ceiling 34,000, synthesized at most 51,000 | 16,562 synthesized, 19,744 placed | 19,942 placed | 17,405 synthesized, 20,898 placed |
-| die area | 11,060 to 11,180 um² | 11,172.2 um² | 11,172.2 um² (frozen) | 11,172.2 um² (A0's outline) |
-| starting utilization | 54% | 53.99% (`make check-floorplan`) | as A0 | 54.89% (planned 55% in A0's outline) |
-| setup slack at SS, func | 0 ps or better | +134.6 ps | +139.5 ps | +3.4 ps at 1.0 ns |
-| hold slack at FF, func and shift | 0 ps or better | +3.0 ps at 5 ps uncertainty | +3.1 ps at 10 ps uncertainty | +6.5 ps at 10 ps uncertainty |
-| data-net transition, every corner and mode | 250 ps (A0), 160 ps (B0) | 197.8 ps at FF | 157.6 ps at SS | 148.8 ps at SS (limit 160 ps) |
-| clock-net transition, every corner and mode | at most 100 ps | 79.4 ps at SS (`make checks`) | 80.1 ps at SS | 79.3 ps at SS |
-| register clock slew at TT | at most 60 ps | 54.2 ps | 55.0 ps | 45.0 ps |
-| port register skew at SS | at most 62.5 ps | 18.9 ps | 18.6 ps | 11.1 ps (limit 50 ps) |
-| SRAM clock lead at SS | about 60 ps | 52.5 to 58.4 ps (`make checks`) | 52.5 to 58.1 ps (tree frozen) | 60.4 to 65.2 ps (`make 1ghz-checks`) |
-| routing, DRC and LVS | no violation | 0 | 0 | 0 |
-| static IR drop | at most 2% per rail | 1.08% (SRAM power from the Liberty, an estimate) | 1.08% | 1.34% at 3.125 mW per SRAM (an estimate) |
-| power on the bench workload at TT | none | 89.7 mW (an estimate, as above) | 89.8 mW | 113.0 mW (an estimate) |
-| SLVT share | at most 25% of cells | 1.9% (`make checks`) | 1.8% | 1.8% |
-| hold-buffer area | under 8% of cell area | 2.40% (`make checks`) | 2.38% | 2.96% |
-| utilization, final | at most 70% | 62.29% (`make checks`) | 62.79% | 63.85% |
-| ECO cells added | at most 3% of A0's 19,756 instances (592) | | 198 (190 in round 1, 8 in round 2) | 14 in the grade's own ECO round |
-| ECO cells resized or moved | at most 5% (987), none by more than 2 um | | 0 (`make check-eco`) | 16 resized (threshold voltage), 0 moved |
-| clock tree and SRAMs | frozen | | unchanged (`make check-eco`) | kept in its ECO |
-| equivalence to A0's final netlist | proved | | 6 of 6 items | to its own synthesized netlist: 6 of 6 items |
-| lock | the project's limits equal the locked ones | passed | passed | passed |
+| target | limit | A0 | B0 | 1 GHz grade | three-way derivative (not released) |
+|---|---|---|---|---|---|
+| throughput | 1 record per cycle | 1.0 (bench `+test=workload`) | 1.0 | 1.0 | 1.0 |
+| latency, equal for every record | at most 9 cycles | 7 in every run | 7 in every run | 8 in every run | 7 in every run |
+| mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 (19 of 20 without the gating testbench, as at a release) | the same | 30 of 30, 19 of 20 (18 of 20 without the gating testbench) | 30 of 30, 20 of 20 (19 of 20 without the gating testbench) |
+| RTL coverage | 90% of lines and branches | 100% and 100% | the same | 100% and 100% | 100% and 100% |
+| gate-level runs | every run on both netlists | 24 of 24 items (12 runs) | 24 of 24 items | 24 of 24 items | 24 of 24 items |
+| standard cells | planned 17,000, ceiling 34,000, synthesized at most 51,000 | 16,562 synthesized, 19,744 placed | 19,942 placed | 17,405 synthesized, 20,898 placed | 14,316 synthesized (planned 15,000, ceiling 30,000), 17,525 placed |
+| die area | 11,060 to 11,180 um² | 11,172.2 um² | 11,172.2 um² (frozen) | 11,172.2 um² (A0's outline) | 9,042.5 um² (119.61 x 75.6 um, frozen; its goal joins the limits at release) |
+| starting utilization | 54% | 53.99% (`make check-floorplan`) | as A0 | 54.89% (planned 55% in A0's outline) | 53.99% (`make w3-check-floorplan`) |
+| setup slack at SS, func | 0 ps or better | +134.6 ps | +139.5 ps | +3.4 ps at 1.0 ns | +16.2 ps |
+| hold slack at FF, func and shift | 0 ps or better | +3.0 ps at 5 ps uncertainty | +3.1 ps at 10 ps uncertainty | +6.5 ps at 10 ps uncertainty | +4.5 ps at 10 ps uncertainty |
+| data-net transition, every corner and mode | 250 ps (A0), 160 ps (B0) | 197.8 ps at FF | 157.6 ps at SS | 148.8 ps at SS (limit 160 ps) | 143.5 ps at FF (B0 preview, limit 160 ps) |
+| clock-net transition, every corner and mode | at most 100 ps | 79.4 ps at SS (`make checks`) | 80.1 ps at SS | 79.3 ps at SS | **149.0 ps at SS, 13 pins over (`make w3-checks`), open** |
+| register clock slew at TT | at most 60 ps | 54.2 ps | 55.0 ps | 45.0 ps | 37.6 ps |
+| port register skew at SS | at most 62.5 ps | 18.9 ps | 18.6 ps | 11.1 ps (limit 50 ps) | 24.5 ps |
+| SRAM clock lead at SS | about 60 ps | 52.5 to 58.4 ps (`make checks`) | 52.5 to 58.1 ps (tree frozen) | 60.4 to 65.2 ps (`make 1ghz-checks`) | 58.4 to 67.3 ps (`make w3-checks`) |
+| routing, DRC and LVS | no violation | 0 | 0 | 0 | 0 |
+| static IR drop | at most 2% per rail | 1.08% (SRAM power from the Liberty, an estimate) | 1.08% | 1.34% at 3.125 mW per SRAM (an estimate) | 1.07% (sign-off), 1.32% (flow), at 2.5 mW per SRAM (an estimate) |
+| power on the bench workload at TT | none | 89.7 mW (an estimate, as above) | 89.8 mW | 113.0 mW (an estimate) | 68.5 mW (an estimate) |
+| SLVT share | at most 25% of cells | 1.9% (`make checks`) | 1.8% | 1.8% | 2.0% |
+| hold-buffer area | under 8% of cell area | 2.40% (`make checks`) | 2.38% | 2.96% | 2.79% |
+| utilization, final | at most 70% | 62.29% (`make checks`) | 62.79% | 63.85% | 64.32% |
+| ECO cells added | at most 3% of A0's 19,756 instances (592) | | 198 (190 in round 1, 8 in round 2) | 14 in the grade's own ECO round | 12 in its own ECO round |
+| ECO cells resized or moved | at most 5% (987), none by more than 2 um | | 0 (`make check-eco`) | 16 resized (threshold voltage), 0 moved | 0 resized, 0 moved |
+| clock tree and SRAMs | frozen | | unchanged (`make check-eco`) | kept in its ECO | kept in its ECO |
+| equivalence to A0's final netlist | proved | | 6 of 6 items | to its own synthesized netlist: 6 of 6 items | to its own synthesized netlist: 6 of 6 items |
+| lock | the project's limits equal the locked ones | passed | passed | passed | passed |
 
 ## 1 GHz speed grade
 
@@ -59,6 +61,24 @@ It is released with A0 and B0 in release 1.3: `make signoff` builds it beside th
 - Verification: the reference model's grade option writes `tests/cases/1000ps` with the cases of review rows G1, G4, G5 and G6, and the grade's bench, gating testbench, mutants and coverage run in CI beside A0's (bench-3).
 - Layout: placement with 50 ps of setup margin (1ghz-trial-2), the clock tree (1ghz-cts-1), routing without overflow or DRC (1ghz-route-1), and one round of the ECO script, which swapped the threshold voltage of 16 cells for the last 1.7 ps of setup and buffered 11 nets that routing took over 140 ps (1ghz-signoff-1).
 - Sign-off: `SIGNOFF PASS` with 29 checks passed, the lock compared and the record matched, the project's checks, the floorplan check with A0's die box, the flow's IR drop (1.66% on VDD at 3.125 mW per SRAM) and the exception report with the grade's new registers named (1ghz-signoff-1, repeated in signoff-7). The figures are recorded in `runs/signoff.csv`. `make 1ghz-timing-groups` gives the worst path of each group of the plan: every group keeps 40 ps or more of setup at SS except the tag compare from X to M, at +3.4 ps (signoff-7).
+
+## Three-way derivative
+
+The derivative `whinchat_fbd_w3` is A0 with `WAYS` = 3: the same function, ports, clocks, modes, pin sides, pipeline and latency of 7 cycles, with 384 entries in each table, nine SRAMs, and an ID register that reads 0x46424403.
+It is built from A0's RTL through the same stages to GDS on an outline of its own, with the grade's closing sequence, and signed off on B0's guard band with its own configuration and locked limits (`signoff/whinchat_fbd_w3.toml`).
+It is not released: its die area joins its locked limits first, and one check of the project's own fails (below).
+
+- RTL: `rtl/w3/whinchat_fbd.v` (A0's top with `WAYS` = 3 as its default) and `rtl/w3/fbd_regs.v` (the ID value), listed by `design_w3.json` beside A0's unchanged units; A0's and the grade's synthesized netlists were made again and equal signoff-7's apart from the checkout path. The visible differences are in the interface document's section *Three-way derivative*.
+- Verification: the reference model takes the way count (`model/gen_cases.py --ways 3`) and writes `tests/cases/w3`, with a full three-way set overflowing on a new key, drains of ways 0 to 2, and the ID read. All twelve runs pass on the derivative's RTL and its netlists, mutants 30 of 30 and 20 of 20, coverage 100%, and the bench, mutants and coverage run in CI beside A0's and the grade's. CI also places the derivative beside A0 and runs its floorplan and outline checks and `signoff run --early` on it.
+- Layout: outline derived from the first synthesis (14,316 cells) and frozen at a core of 115.29 x 71.28 um; A0's table columns with ways 0 and 1 facing at the north edge and way 2 under one of them (w3-trial-1); the clock tree (w3-cts-1); routing without overflow or DRC (w3-route-1); one round of the ECO script, which buffered the 8 nets over 140 ps with 12 buffers (w3-signoff-1).
+- Sign-off: `SIGNOFF PASS` with 28 checks passed on the ECO round's database, setup +16.2 ps and hold +4.5 ps at FF, its figures recorded in `runs/signoff.csv` (w3-signoff-1); the floorplan and outline checks, the IR drop (1.32% in the flow), the exception report and the views check passed. `make w3-signoff` in a clean clone repeated the figures (w3-signoff-1).
+
+Open for the derivative:
+
+- The clock-net transition check fails: 13 leaf-buffer inputs are over 100 ps, the worst 149.0 ps at SS, on three branch nets that the clock-tree stage's leaf moves spread across the stacked SRAM columns. One fix was tried and withdrawn (w3-cts-2), and the miss stands in `signoff/pending`. `make w3-signoff` therefore ends with status 1.
+- The synchronized reset reaches the O clock gate through a chain of 17 buffers and keeps +16.2 ps of setup, the derivative's worst path, against +237.5 ps in A0 (w3-route-1).
+- Its die area (9,042.5 um²) is not yet one of its locked limits, and `make release` does not cover it.
+- `make signoff` now runs the derivative's chain beside the other three; that run of four designs was not made, and its length is planned at about 5 hours from the sessions measured (w3-signoff-1).
 
 ## Release 1.3
 
@@ -132,7 +152,7 @@ The project needs these tools on the PATH: the `signoff` command (the project's 
 | `make checks` | the project's own checks (scan shift, four-state reset, clock-net transition, skew, SLVT share, hold-buffer area, utilization, B0 preview) on A0, or on B0 with `CHECKS_DB=build/eco/final.odb CHECKS_REVISION=b0` |
 | `make eco` | B0: the hold and transition ECO on A0's routed database, into `build/eco/` |
 | `make check-eco` | the ECO's moves, frozen cells and budget against A0 |
-| `make signoff` | A0 and B0 to GDS, then `signoff run` on both, the project's own checks, the floorplan check and the ECO check, and the hand-off views of both; beside them `make 1ghz-signoff`, the whole chain of the 1 GHz grade |
+| `make signoff` | A0 and B0 to GDS, then `signoff run` on both, the project's own checks, the floorplan check and the ECO check, and the hand-off views of both; beside them `make 1ghz-signoff` and `make w3-signoff`, the whole chains of the 1 GHz grade and the three-way derivative |
 | `make release` | `signoff run --release` on A0, B0 and the 1 GHz grade, once `make signoff` has built them |
 | `make views` | hand-off views of A0 and B0 in `build/views/a0/` and `build/views/b0/`: GDS, abstract LEF, netlist, SPEF, stand-alone constraints of both modes, and a Liberty timing model for SS, TT and FF, each corner written in an OpenROAD session of its own; then `make views-check` reads them in OpenSTA against the sign-off slacks |
 | `make exceptions-report` | the endpoints under each timing exception, by group |
@@ -141,13 +161,18 @@ The project needs these tools on the PATH: the `signoff` command (the project's 
 | `make 1ghz-route`, `make 1ghz-eco` | the grade's clock tree, routing and GDS, then its ECO round, whose database is the one signed off |
 | `make 1ghz-signoff` | the grade to its ECO, then `signoff run` on it, `1ghz-checks`, `1ghz-check-floorplan`, `1ghz-ir-drop`, `1ghz-exceptions-report`, and its hand-off views in `build/views/1ghz/` with `1ghz-views-check` |
 | `make 1ghz-timing-groups` | the worst setup path at SS and hold path at FF of each timing group of the grade's plan, on its final database with extracted parasitics, a report and not one of the checks |
+| `make bench-w3` | the three-way derivative's testbench runs on its RTL with the `tests/cases/w3` vector set |
+| `make w3-place`, `make w3-early`, `make w3-check-floorplan` | the derivative's placement into `build/w3/`, `signoff run --early` on it, and its floorplan and outline checks (also `w3-synth`, `w3-layout-image`, `w3-congestion-image`) |
+| `make w3-route`, `make w3-eco` | the derivative's clock tree, routing and GDS, then its ECO round, whose database is the one signed off |
+| `make w3-signoff` | the derivative to its ECO, then `signoff run` on it, `w3-checks`, `w3-check-floorplan`, `w3-ir-drop`, `w3-exceptions-report`, and its hand-off views in `build/views/w3/` with `w3-views-check` |
+| `make w3-timing-groups` | the worst setup path at SS and hold path at FF of each timing group, on the derivative's final database or on the one named by `W3_CHECK_DB` |
 | `make ci` | everything that CI runs |
 
 The test command is `make ci`, which `.ci/run` calls.
 Build results go to `build/`, which may be a link to a cache folder.
 
-Every stage runs at a pinned thread count, since the placer and the router repeat their results exactly only at a fixed count: 4 threads for A0's and B0's stages and 12 for detailed routing and the ECO, 3 for the grade's stages and 12 for its detailed routing and ECO, 3 or 8 for `signoff run`.
-Each OpenROAD, KLayout, checking or `signoff run` session takes its thread count from a pool of the machine's cores (`scripts/thread_pool.py`, a set of lock files under `build/threads/`) and gives it back when it ends, in the order in which the sessions asked, so that `make signoff` runs the grade's chain beside A0's and B0's without using more threads than there are cores.
+Every stage runs at a pinned thread count, since the placer and the router repeat their results exactly only at a fixed count: 4 threads for A0's and B0's stages and 12 for detailed routing and the ECO, 3 for the grade's and the derivative's stages and 12 for their detailed routing and ECO, 3 or 8 for `signoff run`.
+Each OpenROAD, KLayout, checking or `signoff run` session takes its thread count from a pool of the machine's cores (`scripts/thread_pool.py`, a set of lock files under `build/threads/`) and gives it back when it ends, in the order in which the sessions asked, so that `make signoff` runs the grade's and the derivative's chains beside A0's and B0's without using more threads than there are cores.
 The pool counts the thread count that each session is given; `signoff run -j N` is counted as N.
 
 ## Documents
