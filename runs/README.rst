@@ -361,5 +361,23 @@ Area is standard cells, taps and SRAMs as ``report_design_area`` gives it.
      - 0
      - 64% utilization
      - w3-route-1.rst
+   * - w3-signoff-1
+     - three-way derivative: one ECO round (12 buffers on 8 nets over 140 ps), SIGNOFF PASS 28 with the figures recorded; 7 of 8 own checks (clock-net transition 149.0 ps at SS on 13 leaf-buffer inputs, listed in pending), floorplan, outline, IR, exception report and views check passed; repeated by ``make w3-signoff`` in a clean clone
+     - +16.2 (sign-off, func)
+     - 0.0
+     - +4.5 (FF, 10 ps uncertainty)
+     - 0
+     - 0
+     - 64.32% utilization, 2,693.3 of standard cells, 2.0% SLVT, 12 cells added
+     - w3-signoff-1.rst
+   * - w3-cts-2
+     - three-way derivative: a split of the clock branch buffers whose leaves spread over 40 um, to mend the clock-net transition of w3-signoff-1; 46 splits made the register tree 40 ps later and the SRAM pad loop did not converge, so it was withdrawn; a scratch trial at 70 um moved a gated-clock root away from its gate
+     -
+     -
+     -
+     -
+     -
+     -
+     - w3-cts-2.rst
 
 place-2 took over the fixes found in place-1 (gain-based buffering, no blockages at legalization, tie cells counted in the outline) and made no decision of its own.
