@@ -31,3 +31,24 @@ A fix needs the split limited to the widest branches, the pad loop chaining its 
 A second trial in a scratch folder, not in the flow, limited the split to spreads over 70 um and chained the pads so that each new one feeds the one before.
 It split 12 buffers and brought the lead to 56.6 ps at SS with two pads, but the placement estimate of its database had 29 clock pins over 100 ps, the worst 269.9 ps at the input of ``clkbuf_0_u_row_table.c_clock``: that buffer drives only leaves, so the split moved it away from the clock gate that drives it, whose one-fold output then drives the long wire.
 A split must therefore keep every buffer that a clock gate drives at its gate.
+
+Two more scratch trials kept every buffer that a clock gate drives in place and chained the pads, and were judged on the placement estimate of the stage's database (``clock_slew`` of ``scripts/sessions.py``), which read 125.3 ps with 7 pins over 100 ps for the tree of the flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - spread limit
+     - buffers split
+     - SRAM clock lead at SS
+     - worst clock pin, placement estimate
+   * - 60 um
+     - 7
+     - 69.3 ps, one pad
+     - 102.7 ps, 15 pins over 100 ps, all leaf inputs on one 21-load branch net
+   * - 35 um
+     - 25
+     - 70.2 ps, one pad
+     - 129.0 ps, 20 pins over 100 ps, at the inputs of twins that the splits had piled onto the net above
+
+Splitting a branch in place moves its load onto the net above, so a fix must also rebuild the level above the split branches, or limit the load of a branch net as well as its spread.
+None of these trials is in the flow.

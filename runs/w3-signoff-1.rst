@@ -85,3 +85,16 @@ The SRAM clock pins led the mean register clock by 58.4 to 67.3 ps at SS.
 The floorplan check passed its 836 checks on the final database and the outline check read the frozen die box.
 The flow's IR analysis (``make w3-ir-drop``) read 1.32% on VDD and 1.30% on VSS, the exception report counted 1,432 endpoints under 14 exceptions in both modes (716 in each), and ``make w3-views`` wrote the views into ``build/views/w3/``, which ``make w3-views-check`` read back within 0.7 ps of every sign-off slack in both modes at SS, TT and FF.
 The picture ``w3-signoff-1.png`` (``make w3-eco-image``) shows the routed layout with the wires of M2 to M4.
+
+Clean clone
+-----------
+
+``make w3-signoff`` ran in a fresh clone of commit 12664c2, whose flow and constraints are those of the working build, from 11:46 to 14:36 (2 hours 50 minutes) with the working build's sessions beside it in one thread pool.
+It built the derivative again from synthesis and repeated the working build:
+
+- ``strmcmp`` of KLayout found no difference between the two ``final.gds`` of the ECO round, nor between the two routed ``final.gds``, and gave status 1 on a routed stream against an ECO stream, so the compare does see a difference.
+- The final netlists that ``signoff run`` wrote (``final.v``, ``final.pg.v``) and the views' netlist, abstract LEF and Liberty at SS, TT and FF are byte for byte the working build's, and the view constraints differ only in the database path of their first line.
+- Every sign-off figure equals the working build's except the RTL simulation time (2.0 s against 1.5 s).
+- The same checks failed: the clock-net transition check (149.0 ps at SS, 13 pins), and the record of ``signoff run``, since commit 12664c2 has no row of the derivative yet (28 passed, record failed). The floorplan and outline checks, the IR drop (1.32% and 1.30%), the exception report (1,432 endpoints) and the views check passed.
+
+The clone was then moved to commit 8eaae8a, which adds the derivative's rows to ``runs/signoff.csv`` and changes documents only, and ``make w3-signoff-command`` ran in it again on the same databases (14:37 to 14:57): ``SIGNOFF PASS whinchat_fbd_w3: 29 passed``, with the lock compared and the record passed (19 of 19 items).

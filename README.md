@@ -71,7 +71,7 @@ It is not released: its die area joins its locked limits first, and one check of
 - RTL: `rtl/w3/whinchat_fbd.v` (A0's top with `WAYS` = 3 as its default) and `rtl/w3/fbd_regs.v` (the ID value), listed by `design_w3.json` beside A0's unchanged units; A0's and the grade's synthesized netlists were made again and equal signoff-7's apart from the checkout path. The visible differences are in the interface document's section *Three-way derivative*.
 - Verification: the reference model takes the way count (`model/gen_cases.py --ways 3`) and writes `tests/cases/w3`, with a full three-way set overflowing on a new key, drains of ways 0 to 2, and the ID read. All twelve runs pass on the derivative's RTL and its netlists, mutants 30 of 30 and 20 of 20, coverage 100%, and the bench, mutants and coverage run in CI beside A0's and the grade's. CI also places the derivative beside A0 and runs its floorplan and outline checks and `signoff run --early` on it.
 - Layout: outline derived from the first synthesis (14,316 cells) and frozen at a core of 115.29 x 71.28 um; A0's table columns with ways 0 and 1 facing at the north edge and way 2 under one of them (w3-trial-1); the clock tree (w3-cts-1); routing without overflow or DRC (w3-route-1); one round of the ECO script, which buffered the 8 nets over 140 ps with 12 buffers (w3-signoff-1).
-- Sign-off: `SIGNOFF PASS` with 28 checks passed on the ECO round's database, setup +16.2 ps and hold +4.5 ps at FF, its figures recorded in `runs/signoff.csv` (w3-signoff-1); the floorplan and outline checks, the IR drop (1.32% in the flow), the exception report and the views check passed. `make w3-signoff` in a clean clone repeated the figures (w3-signoff-1).
+- Sign-off: `SIGNOFF PASS` with 28 checks passed on the ECO round's database, setup +16.2 ps and hold +4.5 ps at FF, its figures recorded in `runs/signoff.csv` (w3-signoff-1); the floorplan and outline checks, the IR drop (1.32% in the flow), the exception report and the views check passed. `make w3-signoff` in a clean clone repeated the streams, the netlists, the views and every figure, and the sign-off command run again there with the record rows gave `SIGNOFF PASS` with 29 checks passed and the record compared (w3-signoff-1).
 
 Open for the derivative:
 
