@@ -97,4 +97,4 @@ It built the derivative again from synthesis and repeated the working build:
 - Every sign-off figure equals the working build's except the RTL simulation time (2.0 s against 1.5 s).
 - The same checks failed: the clock-net transition check (149.0 ps at SS, 13 pins), and the record of ``signoff run``, since commit 12664c2 has no row of the derivative yet (28 passed, record failed). The floorplan and outline checks, the IR drop (1.32% and 1.30%), the exception report (1,432 endpoints) and the views check passed.
 
-The clone was then moved to commit 8eaae8a, which adds the derivative's rows to ``runs/signoff.csv`` and changes documents only, and ``make w3-signoff-command`` ran in it again on the same databases (14:37 to 14:57): ``SIGNOFF PASS whinchat_fbd_w3: 29 passed``, with the lock compared and the record passed (19 of 19 items).
+The clone was then moved to commit 8eaae8a, which adds the derivative's rows to ``runs/signoff.csv`` and changes documents only, and ``make w3-signoff-command`` ran in it again on the same databases (14:37 to 14:53): ``SIGNOFF PASS whinchat_fbd_w3: 29 passed``, with the lock compared and the record passed (19 of 19 items).

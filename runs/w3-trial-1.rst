@@ -34,6 +34,7 @@ Timing
 Placement repair found no setup violation at its 62.5 ps margin and added 2,004 buffers for transition, and the flow's own report gave +151.2 ps of setup.
 The table gives the worst path of each group at SS in the func mode with the derivative's sign-off constraints (``make w3-timing-groups`` on the placed database, placement parasitics, ideal clocks, scan flip-flops and clock gates in, 5% OCV and 40 ps of uncertainty).
 Every group keeps more than the 62.5 ps that the plan asks, so the arrangement of the plan was kept for the clock tree.
+The report takes its groups and SRAM count from the revision, and it failed on A0's signed-off database read as the derivative's (``nothing matches 12 of 9 SRAMs``), while on the grade's database of signoff-7 it still gave +41.7 ps for stage K and +3.4 ps from X to M.
 
 .. list-table::
    :header-rows: 1
