@@ -102,6 +102,7 @@ module whinchat_fbd_tb;
   logic access_valid;
   int access_start, access_hold;
   logic access_we;
+  logic access_keep;
   logic [15:0] access_addr;
   logic [31:0] access_wdata;
 
@@ -195,6 +196,7 @@ module whinchat_fbd_tb;
     access_start = 0;
     access_hold = 0;
     access_we = 1'b0;
+    access_keep = 1'b0;
     access_addr = '0;
     access_wdata = '0;
     for (int i = 0; i < HEADER_WORDS; i++) hdr[i] = '0;
@@ -383,6 +385,7 @@ module whinchat_fbd_tb;
       access_start = int'(line[87:64]);
       access_hold = int'(line[63:56]);
       access_we = line[52];
+      access_keep = line[53];
       access_addr = line[47:32];
       access_wdata = line[31:0];
     end
@@ -427,10 +430,11 @@ module whinchat_fbd_tb;
     endcase
 
     // a master in reset abandons the access it has not seen acknowledged
+    // bit 53 of an access marks a master that is not reset with the port, which keeps holding cfg_req after cfg_ack
     if (in_reset && m_state == M_REQ) begin
       cfg_req = 1'b0;
       m_state = M_IDLE;
-    end else if (in_reset && m_state == M_HOLD) begin
+    end else if (in_reset && m_state == M_HOLD && !access_keep) begin
       cfg_req = 1'b0;
       m_state = M_LOW;
     end
