@@ -76,7 +76,9 @@ set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks 
 # the clocks are asynchronous, so a hold check between them means nothing
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 
-# rst_n and cfg_rst_n are asynchronous and reach only the first stages of their reset synchronizers, so they take the crossing bound
+# rst_n and cfg_rst_n are asynchronous and reach the first stages of their reset synchronizers, so they take the crossing bound.
+# rst_n also holds m_axis_tvalid low, and with the 500 ps output budget the bound makes the event valid fall within
+# 750 ps of the pin, so that it is low at every clk edge that follows rst_n falling by a period or more
 set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
 
 # an asynchronous reset input has no hold relation to the clock that samples it

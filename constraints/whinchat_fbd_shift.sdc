@@ -73,8 +73,10 @@ set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks 
 # the clocks are asynchronous, so a hold check between them means nothing
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 
-# rst_n and cfg_rst_n are asynchronous and reach only the first stages of their reset synchronizers, so they take the crossing bound
-set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
+# rst_n and cfg_rst_n are asynchronous and reach the first stages of their reset synchronizers, so they take the crossing bound.
+# rst_n also holds m_axis_tvalid low. That path is left to the 10 ns shift clock, like the other stream ports,
+# because the crossing bound is shorter than their 4.0 ns output budget
+set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}] -to [all_registers -data_pins]
 
 # an asynchronous reset input has no hold relation to the clock that samples it
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]

@@ -26,9 +26,18 @@ module fbd_cfg_port (
         .q(ack_seen)
     );
 
-    // the port is idle with both xreq and cfg_ack low
-    wire accept = ~cfg_rst & cfg_req & ~xreq & ~cfg_ack & ~ack_seen;
     wire complete = xreq & ack_seen;
+
+    // set while an acknowledged request is still held and kept through cfg_rst, which clears cfg_ack, so
+    // that a master that is not reset with the port cannot have its access taken again after the reset
+    reg req_acked;
+
+    always @(posedge cfg_clk) begin
+        req_acked <= cfg_req & (req_acked | cfg_ack);
+    end
+
+    // the port is idle with xreq low and no acknowledged request held
+    wire accept = ~cfg_rst & cfg_req & ~xreq & ~req_acked & ~ack_seen;
 
     always @(posedge cfg_clk) begin
         if (cfg_rst) begin

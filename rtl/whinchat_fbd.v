@@ -11,7 +11,7 @@ module whinchat_fbd #(
     input  wire         s_axis_tvalid,
     input  wire         s_axis_tlast,
     output reg  [63:0]  m_axis_tdata,
-    output reg          m_axis_tvalid,
+    output wire         m_axis_tvalid,
     output reg          m_axis_tlast,
     input  wire         cfg_req,
     input  wire         cfg_we,
@@ -475,12 +475,18 @@ module whinchat_fbd #(
         .gclk(o_clock)
     );
 
+    reg o_valid;
+
     always @(posedge clk) begin
         if (rst)
-            m_axis_tvalid <= 1'b0;
+            o_valid <= 1'b0;
         else
-            m_axis_tvalid <= f_valid;
+            o_valid <= f_valid;
     end
+
+    // the synchronized reset clears o_valid only some edges after rst_n falls, so the pin itself holds
+    // m_axis_tvalid low while it is low
+    assign m_axis_tvalid = o_valid & rst_n;
 
     always @(posedge o_clock) begin
         if (rst) begin
