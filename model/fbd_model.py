@@ -213,15 +213,16 @@ class DrainSlot:
 
 
 class Access:
-    __slots__ = ("start", "we", "addr", "wdata", "hold", "accepted",
+    __slots__ = ("start", "we", "addr", "wdata", "hold", "keep", "accepted",
                  "performed", "acked", "done", "rdata")
 
-    def __init__(self, start, we, addr, wdata=0, hold=0):
+    def __init__(self, start, we, addr, wdata=0, hold=0, keep=False):
         self.start = start
         self.we = 1 if we else 0
         self.addr = addr & 0xFFFF
         self.wdata = wdata & MASK32
         self.hold = hold
+        self.keep = 1 if keep else 0
         self.accepted = []
         self.performed = []
         self.acked = []
@@ -286,6 +287,7 @@ class FbdModel:
         self.port = "idle"
         self.cfg_ack = 0
         self.cfg_rdata = 0
+        self.req_acked = 0
         self.xreq = 0
         self.h_we = 0
         self.h_addr = 0
@@ -305,6 +307,7 @@ class FbdModel:
     def reset_clk_state(self):
         self.pipe = [None] * (self.latency - 1)
         self.out_valid = 0
+        self.out_item = None
         self.out_last = 0
         self.out_data = 0
         self.thresh = THRESH_RESET
@@ -474,7 +477,12 @@ class FbdModel:
 
     # one clk edge
     def clk_edge(self, n):
-        self.clk_samples[n] = (self.out_valid, self.out_last, self.out_data)
+        # rst_n gates m_axis_tvalid at the pin, so an event that meets rst_n low at the check is never sent
+        valid = self.out_valid & self.rst_level
+        if self.out_valid and not valid:
+            self.drop_event(self.out_item)
+            self.log.append(("valid_gated", n, isinstance(self.out_item, Record)))
+        self.clk_samples[n] = (valid, self.out_last, self.out_data)
         if n in self.rst_changes:
             level = self.rst_changes[n]
             if level == 0 and self.rst_level == 1:
@@ -536,6 +544,7 @@ class FbdModel:
         increments = [0] * 5
         if f is not None and f.event is not None:
             self.out_valid = 1
+            self.out_item = f
             self.out_data = f.event
             if isinstance(f, Record):
                 self.out_last = f.tlast
@@ -550,6 +559,7 @@ class FbdModel:
                 self.drain_events.append((n + 1, f))
         else:
             self.out_valid = 0
+            self.out_item = None
 
         # stage F
         if c is not None:
@@ -603,6 +613,15 @@ class FbdModel:
             self.write_register(self.h_addr, self.h_wdata, n, drain_busy_before)
         self.ackc = ackc_next
 
+    def drop_event(self, item):
+        if isinstance(item, Record):
+            item.event_edge = None
+            item.lost = True
+        elif self.drain_events and self.drain_events[-1][1] is item:
+            self.drain_events.pop()
+        else:
+            raise RuntimeError("event in stage O not found")
+
     def enter_stage(self, i1, drain_busy_before, edge):
         """The record in I1 or, when I1 is empty during a drain, the next drain slot."""
         if i1 is not None:
@@ -632,11 +651,12 @@ class FbdModel:
                 self.m_state = "low"
 
         # a master in reset abandons the access it has not seen acknowledged
+        # a keep access stands for a master outside the port's reset, which holds cfg_req for its full count
         if in_reset:
             if self.m_state == "req":
                 self.m_req = 0
                 self.m_state = "idle"
-            elif self.m_state == "hold":
+            elif self.m_state == "hold" and not access.keep:
                 self.m_req = 0
                 self.m_state = "low"
 
@@ -668,6 +688,12 @@ class FbdModel:
                     raise Ambiguity("cfg_rst_n low for %d cfg_clk edges" % (m - self.cfg_rst_low_since))
             self.cfg_rst_level = level
         self.master_step(m, self.cfg_rst_level == 0)
+
+        # acknowledged request held, loaded at every edge in reset or not
+        req_acked_next = self.m_req & (self.req_acked | self.cfg_ack)
+        req_acked_before = self.req_acked
+        self.req_acked = req_acked_next
+
         reset = self.crs2 == 0
         self.crs2, self.crs1 = self.crs1, self.cfg_rst_level
         ack_s2_before = self.ack_s2
@@ -680,8 +706,10 @@ class FbdModel:
             self.xreq = 0
             return
 
+        # the flag takes the place of a cfg_ack term, so that a request held through cfg_rst is not taken again
+        accept = self.m_req and not req_acked_before and not ack_s2_before
         if self.port == "idle":
-            if self.m_req and not ack_s2_before:
+            if accept:
                 self.h_we = self.m_we
                 self.h_addr = self.m_addr
                 self.h_wdata = self.m_wdata
@@ -701,6 +729,8 @@ class FbdModel:
                 self.port = "acked"
                 self.log.append(("ack", m))
         elif self.port == "acked":
+            if accept:
+                raise RuntimeError("request accepted with cfg_ack high at cfg_clk edge %d" % m)
             if not self.m_req:
                 self.cfg_ack = 0
                 self.port = "idle"
@@ -788,8 +818,11 @@ class FbdModel:
             raise ValueError("cfg_rst_n change at cfg edge %d is in the past" % m)
         self.cfg_rst_changes[m] = level
 
-    def add_access(self, start, we, addr, wdata=0, hold=0):
-        access = Access(start, we, addr, wdata, hold)
+    def add_access(self, start, we, addr, wdata=0, hold=0, keep=False):
+        # the bench reads every access up front, so an idle master would already have started this one
+        if self.m_index == len(self.program) and start < self.cfg_next:
+            raise ValueError("access start at cfg edge %d is in the past" % start)
+        access = Access(start, we, addr, wdata, hold, keep)
         self.program.append(access)
         return access
 

@@ -175,10 +175,10 @@ class Case:
         t = self.m.cfg_time(c)
         return t // self.m.clk_ps + 3
 
-    def access(self, we, addr, data=0, hold=0, start=None, expect=None):
+    def access(self, we, addr, data=0, hold=0, start=None, expect=None, keep=False):
         if start is None:
             start = self.cfg_after(self.cursor)
-        access = self.m.add_access(start, we, addr, data, hold)
+        access = self.m.add_access(start, we, addr, data, hold, keep)
         if expect is not None:
             self.planned.append((access, expect))
         return access
@@ -189,7 +189,7 @@ class Case:
     def read(self, addr, **kw):
         return self.access(0, addr, 0, **kw)
 
-    def exact(self, we, addr, data=0, hold=0, ahead=24, check=True):
+    def exact(self, we, addr, data=0, hold=0, ahead=24, check=True, keep=False):
         """Place an access that the port accepts at a known cfg_clk edge.
 
         Returns the access and the clk edge at which it is performed.
@@ -198,7 +198,7 @@ class Case:
         start = self.cfg_after(max(self.cursor, self.m.clk_next) + ahead)
         if self.m.program:
             start = max(start, self.m.program[-1].done + 3)
-        access = self.access(we, addr, data, hold, start, expect=start if check else None)
+        access = self.access(we, addr, data, hold, start, expect=start if check else None, keep=keep)
         return access, self.perform_edge(start)
 
     def sync(self, margin=4):
@@ -317,7 +317,10 @@ def write_case(case, end, note):
             data = beat.tdata
         clk_lines.append(hexline((n << 184) | (flags << 180) | data, 52))
 
-    # cfg stimulus
+    # cfg stimulus, which the master reads in file order
+    starts = [a.start for a in m.program]
+    if starts != sorted(starts):
+        raise RuntimeError("%s: access starts out of program order" % name)
     cfg_lines = []
     items = [(mm, 1, level, None) for mm, level in m.cfg_rst_changes.items()]
     items += [(a.start, 2, 0, a) for a in m.program]
@@ -325,8 +328,8 @@ def write_case(case, end, note):
         if kind == 1:
             word = (1 << 88) | (edge << 64) | (level << 52)
         else:
-            word = ((2 << 88) | (edge << 64) | (access.hold << 56) | (access.we << 52)
-                    | (access.addr << 32) | access.wdata)
+            word = ((2 << 88) | (edge << 64) | (access.hold << 56) | (access.keep << 53)
+                    | (access.we << 52) | (access.addr << 32) | access.wdata)
         cfg_lines.append(hexline(word, 23))
 
     # expected outputs, as changes
@@ -1140,7 +1143,8 @@ def case_rst_clk():
         rst_clk_sequence(case)
     if GRADE:
         reset_under_valid(case)
-    return case, "rst_n against register transfers, traffic and drains, at every cfg_clk phase"
+    stream_reset_sequence(case)
+    return case, "rst_n against register transfers, traffic, drains and a stream of events, at every cfg_clk phase"
 
 
 def reset_under_valid(case):
@@ -1219,7 +1223,10 @@ def case_rst_cfg():
         if i:
             case.restart(phase(offset))
         rst_cfg_sequence(case)
-    return case, "cfg_rst_n in each cycle of register transfers, in traffic, at every cfg_clk phase"
+    for i, offset in enumerate(PHASES):
+        case.restart(phase(offset))
+        held_request_sequence(case, i)
+    return case, "cfg_rst_n in each cycle of register transfers, in traffic, and against held requests, at every cfg_clk phase"
 
 
 def rst_cfg_sequence(case):
@@ -1275,6 +1282,119 @@ def rst_cfg_sequence(case):
         case.sync()
         case.read(REG_THRESH)
         case.sync()
+
+
+def held_request_sequence(case, round_index):
+    """Accesses that a master outside the port's reset holds after cfg_ack through cfg_rst_n.
+
+    The port must not take such a request again, and a request dropped in the reset is repeated once.
+    """
+    rng = case.rng
+    slots = fm.SETS * case.m.ways
+
+    # first edge of cfg_rst_n after the cfg_ack edge K, and cycles held after cfg_ack
+    # K - 1 and K drop the request in the reset, K + 3 with 7 cycles lets it fall inside the reset
+    trials = [(-1, 9), (0, 8), (1, 7), (1, 12), (2, 8), (2, 11), (3, 7), (3, 10), (5, 12)]
+    kinds = ("read", "counter", "drain")
+    for trial, (shift, hold) in enumerate(trials):
+        kind = kinds[(trial + round_index) % 3]
+        case.sync()
+        case.gap(4)
+        value = 0x01000000 * (trial + 1) | (0x00101010 + 0x00010101 * round_index)
+        case.write(REG_THRESH, value)
+        case.sync()
+        if kind == "read":
+            access, edge = case.exact(0, REG_ID, hold=hold, keep=True)
+        elif kind == "counter":
+            access, edge = case.exact(1, REG_COUNTER[0], 0x00100000 * (trial + 1), hold=hold, keep=True)
+            for n in range(edge - 12, edge + 160):
+                case.record(rng.randrange(4), rng.randrange(256), rng.randrange(64), 0, 0, 1, at=n)
+            case.cursor = edge + 160
+        else:
+            # the held DRAIN write meets a running row drain, which ends before a repeat would be performed
+            populate(case, 24, rng)
+            case.gap(8)
+            row_drain, row_edge = case.exact(1, REG_DRAIN, drain_word(1, 1))
+            start = row_drain.start + (slots - 16) // case.per_cfg
+            access = case.write(REG_DRAIN, drain_word(2), hold=hold, start=start, expect=start, keep=True)
+            edge = case.perform_edge(start)
+            if not edge < row_edge + slots < edge + 6 * case.per_cfg:
+                raise RuntimeError("%s: row drain ends at %d, held DRAIN write at %d"
+                                   % (case.name, row_edge + slots, edge))
+        ack = access.start + 3
+        case.cfg_rst_pulse(ack + shift, fm.RESET_MIN_EDGES)
+        case.m.run_program()
+        if access.acked[0] != ack:
+            raise RuntimeError("%s: cfg_ack at %s, planned at %d" % (case.name, access.acked, ack))
+        if len(access.accepted) != (1 if shift > 0 else 2):
+            raise RuntimeError("%s: held access accepted at %s" % (case.name, access.accepted))
+
+        # cfg_req low for one edge before the next request, or for three
+        # with one, a hold that ends inside the reset meets the next request at the first edge after it
+        start = access.done + 1 if (trial + round_index) % 2 else access.done + 3
+        case.read(REG_THRESH, start=start, expect=start)
+        case.cursor = max(case.cursor, case.m.cfg_time(start) // case.m.clk_ps + 1)
+        if kind == "counter":
+            case.read(REG_COUNTER[0])
+        elif kind == "drain":
+            case.read(REG_STATUS)
+            case.read(REG_DRAIN)
+        case.read(REG_ID)
+        case.settle()
+        if kind == "drain":
+            case.read_all([REG_COUNTER[1]])
+
+
+def stream_reset_sequence(case):
+    """rst_n falling in a stream of one record a cycle, with events leaving the block.
+
+    m_axis_tvalid is expected low at every check made while rst_n is low.
+    """
+    rng = case.rng
+    stages = case.m.reset_stages
+    latency = case.m.latency
+
+    # clk edges from the first record to the rst_n fall, rst_n low length, and drain events in the gaps
+    points = [(40, 4, False), (latency - 1, 4, False), (latency, 5, False), (latency + 1, 4, True),
+              (23, 6, False), (60, 9, False), (31, 17, True), (12, 4, False), (90, 40, False),
+              (latency + 2, 4, False)]
+    drain_gated = False
+    for distance, length, drain in points:
+        case.sync()
+        if drain:
+            # a row table full from the stream, so that most drain slots give an event
+            populate(case, 600, rng, memories=8)
+            access, edge = case.exact(1, REG_DRAIN, drain_word(1))
+            case.cursor = edge + 1
+        first = case.cursor
+        k = first + distance
+        for n in range(first, k + stages + 2):
+            if drain and n % 2:
+                continue
+            case.record(rng.randrange(8), rng.randrange(4096), rng.randrange(256), rng.randrange(8),
+                        rng.randrange(2), random_vector(rng), int(rng.random() < 0.4), at=n)
+        end = case.rst_pulse(k, length)
+        case.cursor = end + case.clear_end + 1
+        case.m.run_clk(end)
+        gated = [e for e in case.m.log if e[0] == "valid_gated" and k < e[1] <= end]
+        edges = [e[1] for e in gated]
+        if drain:
+            held_back = bool(edges)
+        else:
+            held_back = edges == list(range(k + 1, k + stages + 1))
+        if distance >= latency and not held_back:
+            raise RuntimeError("%s: events held back at %s for rst_n low from %d" % (case.name, edges, k))
+        drain_gated = drain_gated or any(not e[2] for e in gated)
+        populate(case, 16, rng, memories=8)
+    if not drain_gated:
+        raise RuntimeError("%s: no drain event meets rst_n low" % case.name)
+
+    # traffic and a drain after the last clear
+    populate(case, 200, rng, memories=8)
+    case.gap(10)
+    case.read_all(list(REG_COUNTER))
+    case.drain(7, 0)
+    case.read_all([REG_COUNTER[1]])
 
 
 def case_rst_both():
