@@ -24,7 +24,7 @@ Clocks
      - 100 MHz
      - register port only, asynchronous to ``clk``
 
-The two clocks may have any frequency ratio and phase.
+The two clocks may have any phase, and ``clk`` must run at least as fast as ``cfg_clk``.
 Every path between them passes through the register port's handshake, whose crossings are bounded at 1.25 ns inside the block.
 
 Port timing
@@ -48,6 +48,8 @@ The budgets below are those that the block was closed against, counted from the 
      - 4.0 ns each way
    * - ``rst_n``, ``cfg_rst_n``
      - asynchronous; each is synchronized inside by two flip-flops of its own clock
+   * - ``rst_n`` to ``m_axis_tvalid``
+     - 750 ps at most inside the block, so that the 500 ps output budget is met one ``clk`` period after ``rst_n`` falls
 
 Every input is assumed to be driven by a ``BUFx4`` and every output to see 4 fF.
 
@@ -59,6 +61,9 @@ Each must stay low for at least 4 cycles of its own clock.
 After ``rst_n`` rises the block clears its tables, and it accepts the first record 130 ``clk`` edges after the first edge that samples ``rst_n`` high.
 Records sent before then are lost, because the stream has no TREADY.
 The register port accepts an access two ``cfg_clk`` edges after ``cfg_rst_n`` is sampled high, and acknowledges it once the ``clk`` domain is out of its reset and table clear.
+``m_axis_tvalid`` is held low by the ``rst_n`` pin itself, so no event is sent while ``rst_n`` is low.
+A master that keeps ``cfg_req`` high through a ``cfg_rst_n`` reset after ``cfg_ack`` rose does not have that access performed again, and its next request is accepted once ``cfg_req`` has been sampled low.
+After power-up ``cfg_req`` must be low at one ``cfg_clk`` edge before the first access, because the mark of an acknowledged request has no reset.
 
 Test
 ----
@@ -184,6 +189,9 @@ An integrator of the grade must allow for the differences below.
    * - crossings and reset inputs, bounded inside the block at
      - 1.25 ns
      - 1.0 ns
+   * - ``rst_n`` to ``m_axis_tvalid`` inside the block
+     - 750 ps at most
+     - 500 ps at most
    * - SRAM power allowed for in the IR-drop analysis
      - 2.5 mW each (estimate)
      - 3.125 mW each (estimate)

@@ -201,7 +201,8 @@ Record event (type 0):
      - number of runs of adjacent failing bits, saturating at 15
 
 ``m_axis_tlast`` is the record's TLAST.
-While ``m_axis_tvalid`` is 0, ``m_axis_tdata`` and ``m_axis_tlast`` hold the last event sent, or 0 after a ``rst_n`` reset.
+While ``m_axis_tvalid`` is 0, ``m_axis_tdata`` and ``m_axis_tlast`` hold the last event loaded into the output flip-flops, or 0 once a ``rst_n`` reset has cleared them.
+In the first edges of a ``rst_n`` reset that can be an event that is never sent (*Resets*).
 A table that stored the record hit or allocated an entry.
 A record with failing bits that a table did not store overflowed in that table.
 
@@ -247,6 +248,8 @@ The port is a four-phase handshake on ``cfg_clk``.
 The master raises ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata``, and holds all four until it sees ``cfg_ack`` high.
 It then lowers ``cfg_req`` and may change the others.
 The block lowers ``cfg_ack`` after it samples ``cfg_req`` low, and the master starts the next access only after it sees ``cfg_ack`` low.
+The port is idle when no request is crossing and no acknowledged request is still held, that is from the first edge after ``cfg_ack`` rose that samples ``cfg_req`` low.
+``cfg_req`` must therefore be low at one ``cfg_clk`` edge between two accesses.
 For a read, ``cfg_rdata`` is valid from the edge that raises ``cfg_ack`` until the next read completes.
 After a write ``cfg_rdata`` keeps its last value.
 Addresses are byte addresses, and every register is 32 bits wide.
@@ -369,7 +372,7 @@ Register access
    At the third ``cfg_clk`` edge after *A* (edge *K*) ``cfg_ack`` rises, ``cfg_rdata`` is loaded for a read, and the crossing request falls.
 4. ``cfg_ack`` stays high until the first ``cfg_clk`` edge that samples ``cfg_req`` low, after which it is 0.
 5. The ``clk`` side lowers its acknowledge at the third ``clk`` edge after the crossing request fell.
-   The port accepts a new request at the first ``cfg_clk`` edge at which it is idle, samples ``cfg_req`` high, and has seen that acknowledge low through two ``cfg_clk`` flip-flops.
+   The port accepts a new request at the first ``cfg_clk`` edge at which it is idle, samples ``cfg_req`` high, and has seen that acknowledge low through two ``cfg_clk`` flip-flops, that is, the second of them held 0 before that edge, so with ``clk`` eight times faster than ``cfg_clk`` (ten times in the grade) the next request is accepted at *K* + 3 at the earliest.
 
 With ``clk`` eight times faster than ``cfg_clk`` (ten times in the 1 GHz grade of the plan), *A* falls within the ``cfg_clk`` cycle after *c*, and ``cfg_ack`` rises at *c* + 3.
 
@@ -394,6 +397,7 @@ Drain
     If the entry is valid, its drain event is sampled by the receiver at *x* + 5, and DRAIN_EVENTS counts at *x* + 4.
     A slot of a drain with clear writes an invalid entry, which every record entering X after it sees.
 13. STATUS[0] and DRAIN[0] fall at the edge at which the last slot enters X.
+    A DRAIN write performed at that edge is ignored.
     If that drain cleared all three tables and no record with a nonzero vector entered stage X at an edge after *A* and before the last slot, the pending seeds become active at that edge and STATUS[1] falls.
     If such a record entered, the seeds stay pending and STATUS[2] rises.
 14. A seed write performed while a drain runs changes the pending seeds, which a successful switch at the end of that drain then makes active.
@@ -418,8 +422,8 @@ Let *k* be the first edge of the domain's clock that samples its reset low, and 
    * - every control flip-flop cleared
      - at *k* + 2
      - at *k* + 2
-   * - last event driven
-     - the one loaded at *k* + 1, sampled at *k* + 2
+   * - ``m_axis_tvalid``
+     - 0 while ``rst_n`` is low, within 750 ps of its fall
      -
    * - table clear
      - ends at *j* + 129
@@ -435,9 +439,14 @@ Let *k* be the first edge of the domain's clock that samples its reset low, and 
      - 4 ``cfg_clk`` cycles (40 ns)
 
 A ``rst_n`` reset clears the pipeline, the tables (through the clear), the registers, the counters, both seed copies, any drain, and the ``clk`` side of the handshake.
-Events of records in flight are lost, and ``m_axis_tvalid`` is 0 from *k* + 2 until the first record accepted after the clear reaches the output.
+Events of records in flight are lost.
+``m_axis_tvalid`` is the output flip-flop gated by the ``rst_n`` pin, and the constraints bound that path at 750 ps (the crossing bound less the 500 ps output budget).
+The receiver therefore samples it 0 at every edge from *k* + 1 on while ``rst_n`` is low, and at *k* when ``rst_n`` falls early enough in the cycle before *k* for the path and the budget.
+After ``rst_n`` rises it stays 0 until the first record accepted after the clear reaches the output.
 A ``cfg_rst_n`` reset clears the port state, ``cfg_ack``, ``cfg_rdata`` and the crossing request.
 It leaves the address, write enable and write data hold registers as they are, so the ``clk`` side sees a stable access while the request it may already have crossed falls (R16).
+It also leaves the mark of an acknowledged request that is still held, so a ``cfg_req`` that stays high through the reset after ``cfg_ack`` rose is not accepted again.
+A ``cfg_req`` that is high when the port leaves its reset is accepted at *j* + 2, unless it has stayed high since a ``cfg_ack`` that rose for it; then the next request is accepted once ``cfg_req`` has been sampled low.
 The minimum ``cfg_rst_n`` length is far above the three ``clk`` cycles that the request takes to fall on the ``clk`` side, so no new request is accepted while an old one can still be performed.
 The resets may be asserted and released in any order and at any time.
 
@@ -466,11 +475,13 @@ Where requests meet
    * - ``rst_n`` before the access is performed
      - the access waits and is performed at *j* + 130 or later, then acknowledged
    * - ``rst_n`` after the access is performed, before ``cfg_ack`` rises
-     - if the ``clk`` acknowledge was sampled by ``cfg_clk`` before the reset cleared it, the access completes with the value read (the read holding register has no reset, R6); otherwise it is performed again after the clear and completes with that result; a write's first effect was cleared by the reset, so it takes effect once
+     - if ``cfg_ack`` rises before ``clk`` edge *j* + 128, the access completes with the value read (the read holding register has no reset, R6), and a write's effect was cleared by the reset; otherwise it is performed again at *j* + 130 or later and completes with that result, so a write takes effect once
    * - ``rst_n`` after ``cfg_ack`` rose
      - ``cfg_ack`` stays high until ``cfg_req`` falls, and the access is not performed again (R13)
    * - ``cfg_rst_n`` during an access
-     - the access is not acknowledged; it is performed once or not at all, depending on whether the crossing request had reached the ``clk`` side, and the master repeats it after the reset
+     - ``cfg_ack`` may still rise at *k* or *k* + 1, before the reset acts; otherwise the access is not acknowledged, and it is performed once or not at all, depending on whether the crossing request had reached the ``clk`` side, and the master repeats it after the reset
+   * - ``cfg_rst_n`` after ``cfg_ack`` rose, with ``cfg_req`` still high
+     - ``cfg_ack`` is 0 from *k* + 2, the access is not performed again, and the next request is accepted after ``cfg_req`` has been sampled low, as in rule 5
    * - both resets together
      - each domain behaves as for its own reset alone
 
@@ -495,7 +506,7 @@ Register accesses keep the edges of rules 1 to 5, and at ten ``clk`` periods a `
    * - 11
      - The next slot is loaded into stage K at each edge from *A* + 1 at which I1 holds no record, so at edge *t* only if no record was accepted at *t* - 2, and it enters X at *t* + 1.
    * - 13
-     - STATUS[0] and DRAIN[0] fall at the edge at which the last slot is loaded into K. The seeds switch at that edge unless a record with a nonzero vector was loaded into K at an edge after *A* and before it, in which case they stay pending and STATUS[2] rises.
+     - STATUS[0] and DRAIN[0] fall at the edge at which the last slot is loaded into K, and a DRAIN write performed at that edge is ignored. The seeds switch at that edge unless a record with a nonzero vector was loaded into K at an edge after *A* and before it, in which case they stay pending and STATUS[2] rises.
 
 Rule 12 is unchanged: a slot entering X at *x* gives its event at *x* + 5 and counts at *x* + 4.
 The synchronized ``rst_n`` reaches each unit through a reset register of its own, so every ``rst_n`` time is one ``clk`` edge later than in *Resets*.
@@ -509,8 +520,8 @@ The synchronized ``rst_n`` reaches each unit through a reset register of its own
      - at *k*, *k* + 1 and *k* + 2
    * - every control flip-flop cleared
      - at *k* + 3
-   * - last event driven
-     - the one loaded at *k* + 2, sampled at *k* + 3
+   * - ``m_axis_tvalid``
+     - 0 while ``rst_n`` is low, within 500 ps of its fall (the 1.0 ns crossing bound less the output budget)
    * - table clear
      - ends at *j* + 130
    * - first beat accepted, first access performed
@@ -518,6 +529,7 @@ The synchronized ``rst_n`` reaches each unit through a reset register of its own
 
 The minimum lengths and every ``cfg_rst_n`` time are those of *Resets*.
 An access that meets ``rst_n`` before it is performed is performed at *j* + 131 or later.
+An access performed before ``rst_n`` completes with the value read if ``cfg_ack`` rises before ``clk`` edge *j* + 129, and is otherwise performed again at *j* + 131 or later.
 
 Three-way derivative
 --------------------

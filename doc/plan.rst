@@ -32,6 +32,7 @@ Every flip-flop is a scan flip-flop and the design has 8 scan chains, none of wh
 Each domain has its own active-low reset (``rst_n`` for ``clk``, ``cfg_rst_n`` for ``cfg_clk``).
 The reset input passes through a two-flop synchronizer (``fbd_reset_sync``) and is then applied synchronously.
 No flip-flop has an asynchronous reset, because no scan flip-flop of the kit has one.
+The one output that must follow a reset at once, ``m_axis_tvalid``, is therefore the output flip-flop gated by the ``rst_n`` pin, since the synchronized reset clears that flip-flop only two ``clk`` edges after the pin is first sampled low.
 
 Pipeline
 --------
@@ -280,8 +281,9 @@ Register port and clock domains
 The crossing request ``xreq`` is the only cfg-side signal that the ``clk`` side samples without qualification, through a two-flop ``fbd_sync``.
 ``fbd_regs`` (``clk``) performs the access when the synchronized request is high and its own acknowledge is low, captures read data in a holding register without reset, and raises its acknowledge, which returns through a two-flop ``fbd_sync``.
 When the acknowledge arrives the cfg side withdraws ``xreq``, raises ``cfg_ack`` and holds it until ``cfg_req`` falls.
-It accepts the next request only once the crossed acknowledge is low again.
-A ``clk`` reset therefore never drops ``cfg_ack`` early, and an acknowledged access is never performed twice (R13).
+It accepts the next request only once the crossed acknowledge is low again and no acknowledged request is still held.
+That mark (``req_acked``) follows ``cfg_ack`` while ``cfg_req`` stays high and has no reset, because a master that is not reset with the port may hold ``cfg_req`` through a ``cfg_rst_n`` reset that clears ``cfg_ack``.
+A ``clk`` reset therefore never drops ``cfg_ack`` early, and an acknowledged access is never performed twice, across either reset (R13).
 A ``cfg_rst_n`` reset clears only the request, so the address and data that the ``clk`` side may still be using stay stable (R16).
 
 Every crossing path (the request, the hold registers, the acknowledge and the read holding register) is bounded by ``set_max_delay -ignore_clock_latency`` of 1.25 ns with its hold check cut.
