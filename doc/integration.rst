@@ -70,6 +70,7 @@ Test
 
 The block has 8 scan chains with the ports ``scan_in[7:0]`` and ``scan_out[7:0]`` and the shift enable ``scan_en``, which is also the test enable of every clock gate.
 ``scan_en`` must be 0 in functional mode.
+``rst_n`` must be high while the chains shift, as the shift constraints assume.
 Each chain holds flip-flops of one clock domain only, and the chain order and lengths are written by the flow.
 The scan flip-flops have inverting outputs, so a chain may invert the shifted data.
 
