@@ -20,6 +20,18 @@ set groups {
   }
 }
 
+# rst_n also holds the event valid port low, but not in shift, where it is held at 1
+if { $mode == "func" } {
+  set merged {}
+  foreach {group_from group_to list} $groups {
+    if { $group_from == {cfg_rst_n rst_n} } {
+      lappend list {event valid port} {^m_axis_tvalid$}
+    }
+    lappend merged $group_from $group_to $list
+  }
+  set groups $merged
+}
+
 # the 1 GHz grade adds registers of its own to the groups, from a list that only it reads
 if { $revision == "1ghz" } {
   set grade_list [file dirname [info script]]/exception_groups_1ghz.tcl
