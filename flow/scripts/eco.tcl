@@ -438,29 +438,8 @@ global_route -end_incremental -congestion_report_file $report_dir/eco_global_rou
 
 # the detailed router keeps the wires of routed nets through its first iterations and
 # routes the nets without wires, so A0's wiring stays wherever the ECO did not touch it
-set route_options [list -output_drc $report_dir/eco_detail_route.drc.rpt -output_maze $report_dir/eco_detail_route.maze.log \
-  -drc_report_iter_step 5 -verbose 1]
-if { [info exists ::env(ECO_ROUTE_REPEATS)] } {
-  # The router's third iteration shifts its windows so that, in B0's first round, a window edge
-  # crosses the scan input of m_axis_tdata[60] with its one access point outside, and ripping up
-  # that net there stops the router (DRT-1231). The first two iterations are therefore run
-  # again, each time on the result of the last, until no violation is left.
-  set calls 0
-  while { 1 } {
-    detailed_route {*}$route_options -droute_end_iter 1
-    incr calls
-    set left [detailed_route_num_drvs]
-    puts "eco: $left routing violations after call $calls of the first two iterations"
-    if { $left == 0 } {
-      break
-    }
-    if { $calls >= $::env(ECO_ROUTE_REPEATS) } {
-      utl::error FLW 95 "$left routing violations left after $calls calls"
-    }
-  }
-} else {
-  detailed_route {*}$route_options
-}
+detailed_route -output_drc $report_dir/eco_detail_route.drc.rpt -output_maze $report_dir/eco_detail_route.maze.log \
+  -drc_report_iter_step 5 -verbose 1
 set antenna_nets [check_antennas -report_file $report_dir/eco_detail_route.antenna.rpt]
 if { $antenna_nets > 0 } {
   utl::error FLW 92 "$antenna_nets nets break antenna rules"
