@@ -396,8 +396,18 @@ proc low_wire_over { wire boxes } {
   return 0
 }
 
+# B0's rounds route every data net again, because with A0's wires kept the router's third iteration
+# ripped up a scan net inside a window that holds its pin but not the pin's access point and
+# stopped (DRT-1231, run signoff-8), while A0's own routing of the same cells passed. The clock
+# nets keep A0's wires.
+set reroute_all [expr {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL) == 1}]
+
 foreach net [$block getNets] {
   if { [dict exists $touched [$net getName]] || [$net getSigType] in {POWER GROUND CLOCK} || [$net getWire] == "NULL" } {
+    continue
+  }
+  if { $reroute_all } {
+    dict set touched [$net getName] $net
     continue
   }
   # pins give the net's extent, and a wire strays little beyond them
