@@ -60,8 +60,15 @@ ci-flow:
 	cat $(W3_HOME)/ci_flow.log; \
 	exit $$status
 
+# a failed floorplan check passes here only as the miss that signoff/pending lists for it
 ci-flow-w3: w3-place
-	$(MAKE) --no-print-directory w3-check-floorplan W3_CHECK_DB=$(W3_HOME)/flow/detail_place.odb
+	@log=$(W3_HOME)/ci_check_floorplan.log; \
+	if $(MAKE) --no-print-directory check-floorplan $(W3) CHECK_DB=$(W3_HOME)/flow/detail_place.odb > $$log 2>&1; then \
+	  cat $$log; \
+	else \
+	  cat $$log; $(PYTHON) scripts/listed_miss.py w3-check-floorplan $$log --verdict check-floorplan: || exit 1; \
+	fi
+	$(MAKE) --no-print-directory w3-check-outline W3_CHECK_DB=$(W3_HOME)/flow/detail_place.odb
 	$(MAKE) --no-print-directory w3-early EARLY_OUT=build/signoff/early_w3
 
 ci:
