@@ -88,6 +88,7 @@ The block is handed off in two revisions.
 A0 is the routed result of the flow.
 B0 is A0 with the buffers of an engineering change order, made on A0's routed database (:doc:`eco`).
 In run signoff-4 the ECO added 198 buffers, 191 for data-net transition and 7 for hold, and resized or moved no cell.
+That B0 is of the RTL before the register-port and reset mend: on A0 of the present RTL the ECO's detailed routing has not yet completed (run signoff-8), so no B0 of the present RTL is handed off.
 The outline, ports, pins, clock tree and SRAMs of the two revisions are the same.
 In that run the two abstract LEFs were identical, and the timing models had the same arcs, with their own values and pin capacitances and 50.6 um\ :sup:`2` more area in B0.
 Each revision is signed off with its own constraints, and its views go into a folder of their own.
@@ -160,8 +161,8 @@ The models are written from the functional view constraints without ``set_drivin
 The SRAM has a typical view only, so every SRAM arc in the three models is that one view's: the models are estimates where an SRAM is on the path.
 
 The block's clock latency is part of the models.
-In run signoff-1 the mean ``clk`` arrival at the registers of A0 was 263.2 ps at SS, 193.0 ps at TT and 153.9 ps at FF, and the ``cfg_clk`` arrival 69.4 ps at SS; the chip's clock tree should deliver the block's clock pin that much earlier than its own registers nearby.
-Scan chains 0 to 6 hold 258 ``clk`` flip-flops each and give the shifted data back as it went in; chain 7 holds the 87 ``cfg_clk`` flip-flops and inverts it (``make checks``, run signoff-1).
+In run signoff-8 the mean ``clk`` arrival at the registers of A0 was 257.9 ps at SS, 189.0 ps at TT and 150.2 ps at FF, and the ``cfg_clk`` arrival 65.6 ps at SS; the chip's clock tree should deliver the block's clock pin that much earlier than its own registers nearby.
+Scan chains 0 to 6 hold 258 ``clk`` flip-flops each and chain 7 the 88 ``cfg_clk`` flip-flops, and each gives the shifted data back as it went in (``make checks``, run signoff-8).
 
 1 GHz speed grade
 -----------------
@@ -206,8 +207,8 @@ An integrator of the grade must allow for the differences below.
 The port budgets are the same in nanoseconds as A0's, and the hold uncertainty and transition limits are those of B0.
 The drain and seed rules move from stage X to stage K as the interface document's section *1 GHz speed grade* gives, and a driver that counts edges from a register access must use those counts.
 The port flip-flops of the fail stream are on the free ``clk`` in the grade, so the block draws clock power on every cycle, with or without traffic.
-In runs 1ghz-signoff-1 and signoff-7 the mean ``clk`` arrival at the grade's registers was 270.6 ps at SS, 198.3 ps at TT and 157.8 ps at FF, and the ``cfg_clk`` arrival 64.7 ps at SS.
-``make 1ghz-views`` writes the grade's views into ``build/views/1ghz/`` with the files of the table above, and ``make 1ghz-views-check`` read them back within 0.2 ps of the grade's sign-off slacks in both runs; the GDS, abstract, netlist and Liberty models of signoff-7 equal those of 1ghz-signoff-1.
+In run signoff-8 the mean ``clk`` arrival at the grade's registers was 272.3 ps at SS, 199.3 ps at TT and 158.4 ps at FF, and the ``cfg_clk`` arrival 81.5 ps at SS.
+``make 1ghz-views`` writes the grade's views into ``build/views/1ghz/`` with the files of the table above, and ``make 1ghz-views-check`` read them back within 1.1 ps of the grade's sign-off slacks in signoff-8.
 
 Three-way derivative
 --------------------

@@ -821,7 +821,7 @@ A0's, B0's and the grade's floorplan, power-grid and clock-tree commands stay as
 Build time
 ~~~~~~~~~~
 
-``make signoff`` runs the derivative's chain (``make w3-signoff``) beside A0's, B0's and the grade's, with its stages at 3 threads and its detailed routing and ECO round at 12, and the thread counts of the other three unchanged.
-Sessions at 12 threads take 12 of the pool's 15 slots, so they run one after another: in signoff-7 A0's routing took 43 minutes, B0's two ECO rounds 35 and 30 and the grade's routing and ECO round 36 and 25.
-The derivative adds its routing (38 minutes in w3-route-1) and its ECO round (33 minutes), so the sessions at 12 threads come to about 4 hours in all, and with the stages before the first routing and the sign-off runs after the last ECO round ``make signoff`` of the four designs is planned at about 5 hours.
-That figure is an estimate from the sessions above, since the run of four designs has not been made.
+``make signoff`` runs the derivative's chain (``make w3-signoff``) beside A0's, B0's and the grade's.
+Every detailed routing and ECO round runs at 7 threads, so that two of them share the pool's 15 slots, and the stages at 3 or 4 threads.
+In signoff-8, the first run of the four designs, the three routings took 37 minutes (A0), 38 (the grade, beside A0's) and 33 (the derivative, after them), and the grade's ECO round 28 minutes.
+That run ended after 3 hours 10 minutes without B0, whose first ECO round stopped in the router, and with the derivative's ECO round held for 51 minutes, so the time of a complete run of the four designs is still an estimate: about 3 hours 30 minutes with B0's two rounds.

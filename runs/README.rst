@@ -379,5 +379,41 @@ Area is standard cells, taps and SRAMs as ``report_design_area`` gives it.
      -
      -
      - w3-cts-2.rst
+   * - signoff-8 A0
+     - ``make signoff`` of every design after the register-port and reset mend (commit 3e63fca): A0 routed at 7 threads in 15 iterations; sign-off passed but for the record, then ``SIGNOFF PASS`` 28 with ``--record``; 8 of 8 own checks and the floorplan check
+     - +76.9 (sign-off, func)
+     - 0.0
+     - +6.1 (FF, 5 ps uncertainty)
+     - 0
+     - 0
+     - 62.25% utilization, 2,931.9 of standard cells, 2.3% SLVT
+     - signoff-8.rst
+   * - signoff-8 B0
+     - ECO round 1 on the new A0: 199 buffers on 116 nets and 1 hold buffer; the router's third iteration stopped with DRT-1231 on the scan input of ``m_axis_tdata[60]``, again at 12 threads, with 6 access points a pin and with the router called twice; repeated two-iteration calls left 933 and then 1,863 violations
+     -
+     -
+     -
+     -
+     - stopped (933 after two iterations)
+     -
+     - signoff-8.rst
+   * - signoff-8 grade
+     - the 1 GHz grade laid out again: routed in 7 iterations, one ECO round (22 buffers on 12 nets, 3 hold buffers); ``SIGNOFF PASS`` 28 with ``--record``; 8 of 8 own checks, floorplan check, IR 1.66% in the flow, exception report after be41395, views check
+     - +10.7 (sign-off, func)
+     - 0.0
+     - +3.5 (FF, 10 ps uncertainty)
+     - 0
+     - 0
+     - 63.75% utilization, 3,086.2 of standard cells, 1.9% SLVT
+     - signoff-8.rst
+   * - signoff-8 w3
+     - the derivative laid out again: routed in 7 iterations, one ECO round (1 buffer on 2 nets, 2 cells resized); sign-off fails electrical (7 clock-tree pins over 160 ps, worst 172.4 ps) and clocks (152.2 ps at TT on a register clock pin); own clock-net transition 172.4 ps on 19 pins; floorplan check fails at 54.69% start utilization (14,925 cells synthesized)
+     - +7.6 (sign-off, func)
+     - 0.0
+     - +5.3 (FF, 10 ps uncertainty)
+     - 0
+     - 0
+     - 65.75% utilization, 2,810.7 of standard cells, 2.0% SLVT
+     - signoff-8.rst
 
 place-2 took over the fixes found in place-1 (gain-based buffering, no blockages at legalization, tie cells counted in the outline) and made no decision of its own.

@@ -5,80 +5,92 @@ It takes one fail record per cycle from the memory BIST fabric on an AXI4-Stream
 On command it drains the tables as events of their own.
 The block is one flat level, `whinchat_fbd`, in ASAP7 at 800 MHz (SS, 0.63 V, 100 C) with twelve `fakeregfile_128x64` SRAMs.
 
-![routed layout of B0: cell and SRAM outlines with the wires of M2 to M4](runs/signoff-4.png)
+![routed layout of A0 in run signoff-8: cell and SRAM outlines with the wires of M2 to M4](runs/signoff-8.png)
 
 The block is delivered in two revisions.
 A0 is closed on the base figures of the specification and B0 is A0 after a hold and transition ECO made on A0's routed database, signed off with 10 ps of hold uncertainty and 160 ps of data transition.
 A 1 GHz speed grade, `whinchat_fbd_1ghz`, is built from its own RTL in `rtl/1ghz/` (stage K added, latency 8) through the same flow to GDS on A0's outline, pins and SRAM placement, and signed off on the database of its ECO stage.
-In run signoff-7, `make signoff` from a clean clone of commit de6a524 with the locked limits compared built all three side by side; each gave `SIGNOFF PASS` in both modes at SS, TT and FF and passed the project's own checks and the floorplan check, B0 also the ECO check, and the views of all three read back with the sign-off slacks.
-`signoff run --release` then gave `SIGNOFF PASS` on all three (`runs/signoff-7.rst`).
-A three-way derivative, `whinchat_fbd_w3`, is A0's RTL with three ways per table (nine SRAMs, 384 entries a table) on an outline of its own, signed off on B0's guard band; it is built to GDS and passes `signoff run`, but not yet every check of the project's own, and it is not released (see *Three-way derivative*).
+A three-way derivative, `whinchat_fbd_w3`, is A0's RTL with three ways per table (nine SRAMs, 384 entries a table) on an outline of its own, on B0's guard band; it is not released (see *Three-way derivative*).
 
-The RTL of A0 and B0 is frozen as of commit 23d2a9a, the RTL of every routed run of theirs; B0 changes no RTL and no test, releases 1.1 to 1.3 changed no RTL of A0 and B0 and no command or setting that their layouts are built with, and the grade's RTL is a set of copies in `rtl/1ghz/` that leaves `rtl/` as it is.
-The outline is frozen too: the floorplan stage takes the core of 128.304 x 79.92 um that 54% starting utilization gave at RTL freeze.
+The RTL of every design changed at commit 1945a1d: the register port no longer takes a `cfg_req` held through `cfg_rst_n` after its `cfg_ack` as a new request, and the `rst_n` pin holds `m_axis_tvalid` low (see *Register port and event valid in reset*).
+Every design was laid out again from it in run signoff-8, `make signoff` in a clean clone of commit 3e63fca.
+A0 and the grade give `SIGNOFF PASS` there with their figures recorded in `runs/signoff.csv`, and pass the project's own checks.
+B0 is not rebuilt: the first round of its ECO stops in the detailed router with DRT-1231 on the new A0 database, so the B0 that `signoff run` passed in signoff-7 is of the RTL before the mend, and `make signoff` ends with status 1.
+The derivative fails two sign-off checks and two of the project's own on its clock tree and start utilization (below).
+
+The outline of A0 is frozen: the floorplan stage takes the core of 128.304 x 79.92 um that 54% starting utilization gave at RTL freeze.
 
 ## Targets and results
 
-Figures are those of `signoff run` and of the project's own checks in run signoff-7 (commit de6a524) on each final database with extracted parasitics; they equal signoff-6's for A0 and B0 and 1ghz-signoff-1's for the grade.
-The grade's limits are those of B0 at a period of 1.0 ns: setup uncertainty 40 ps, hold uncertainty 10 ps, data-net transition 160 ps.
-The derivative's figures are from its working build (run w3-signoff-1, commit e63f93b), repeated by `make w3-signoff` in a clean clone; its limits are those of B0 at 1.25 ns, and it is not released.
+Figures are those of `signoff run` and of the project's own checks in run signoff-8 (commit 3e63fca, with the exception report of be41395) on each final database with extracted parasitics.
+B0's column is signoff-7's, of the RTL before the mend, and is not of the present design.
+The grade's limits are those of B0 at a period of 1.0 ns, and the derivative's those of B0 at 1.25 ns.
 
-| target | limit | A0 | B0 | 1 GHz grade | three-way derivative (not released) |
+| target | limit | A0 | B0 (signoff-7, earlier RTL) | 1 GHz grade | three-way derivative (not released) |
 |---|---|---|---|---|---|
 | throughput | 1 record per cycle | 1.0 (bench `+test=workload`) | 1.0 | 1.0 | 1.0 |
 | latency, equal for every record | at most 9 cycles | 7 in every run | 7 in every run | 8 in every run | 7 in every run |
-| mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 (19 of 20 without the gating testbench, as at a release) | the same | 30 of 30, 19 of 20 (18 of 20 without the gating testbench) | 30 of 30, 20 of 20 (19 of 20 without the gating testbench) |
+| mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 19 of 20 | 30 of 30, 20 of 20 |
 | RTL coverage | 90% of lines and branches | 100% and 100% | the same | 100% and 100% | 100% and 100% |
 | gate-level runs | every run on both netlists | 24 of 24 items (12 runs) | 24 of 24 items | 24 of 24 items | 24 of 24 items |
-| standard cells | planned 17,000, ceiling 34,000, synthesized at most 51,000 | 16,562 synthesized, 19,744 placed | 19,942 placed | 17,405 synthesized, 20,898 placed | 14,316 synthesized (planned 15,000, ceiling 30,000), 17,525 placed |
-| die area | 11,060 to 11,180 um² | 11,172.2 um² | 11,172.2 um² (frozen) | 11,172.2 um² (A0's outline) | 9,042.5 um² (119.61 x 75.6 um, frozen; its goal joins the limits at release) |
-| starting utilization | 54% | 53.99% (`make check-floorplan`) | as A0 | 54.89% (planned 55% in A0's outline) | 53.99% (`make w3-check-floorplan`) |
-| setup slack at SS, func | 0 ps or better | +134.6 ps | +139.5 ps | +3.4 ps at 1.0 ns | +16.2 ps |
-| hold slack at FF, func and shift | 0 ps or better | +3.0 ps at 5 ps uncertainty | +3.1 ps at 10 ps uncertainty | +6.5 ps at 10 ps uncertainty | +4.5 ps at 10 ps uncertainty |
-| data-net transition, every corner and mode | 250 ps (A0), 160 ps (B0) | 197.8 ps at FF | 157.6 ps at SS | 148.8 ps at SS (limit 160 ps) | 143.5 ps at FF (B0 preview, limit 160 ps) |
-| clock-net transition, every corner and mode | at most 100 ps | 79.4 ps at SS (`make checks`) | 80.1 ps at SS | 79.3 ps at SS | **149.0 ps at SS, 13 pins over (`make w3-checks`), open** |
-| register clock slew at TT | at most 60 ps | 54.2 ps | 55.0 ps | 45.0 ps | 37.6 ps |
-| port register skew at SS | at most 62.5 ps | 18.9 ps | 18.6 ps | 11.1 ps (limit 50 ps) | 24.5 ps |
-| SRAM clock lead at SS | about 60 ps | 52.5 to 58.4 ps (`make checks`) | 52.5 to 58.1 ps (tree frozen) | 60.4 to 65.2 ps (`make 1ghz-checks`) | 58.4 to 67.3 ps (`make w3-checks`) |
+| standard cells | planned 17,000, ceiling 34,000, synthesized at most 51,000 | 16,630 synthesized, 19,581 placed | 19,942 placed | 17,564 synthesized, 21,067 placed | 14,925 synthesized (planned 15,000, ceiling 30,000), 18,856 placed |
+| die area | 11,060 to 11,180 um² | 11,172.2 um² | 11,172.2 um² (frozen) | 11,172.2 um² (A0's outline) | 9,042.5 um² (119.61 x 75.6 um, frozen) |
+| starting utilization | 54% | 54.13% (`make check-floorplan`) | as A0 | 55.02% (planned 55% in A0's outline) | **54.69%, over the check's 0.5% (`make w3-check-floorplan`), open** |
+| setup slack at SS, func | 0 ps or better | +76.9 ps | +139.5 ps | +10.7 ps at 1.0 ns | +7.6 ps |
+| hold slack at FF, func and shift | 0 ps or better | +6.1 ps at 5 ps uncertainty | +3.1 ps at 10 ps uncertainty | +3.5 ps at 10 ps uncertainty | +5.3 ps at 10 ps uncertainty |
+| data-net transition, every corner and mode | 250 ps (A0), 160 ps (B0) | 220.6 ps at FF | 157.6 ps at SS | 153.5 ps at FF (limit 160 ps) | 139.6 ps at SS (B0 preview, limit 160 ps) |
+| clock-net transition, every corner and mode | at most 100 ps | 87.2 ps at SS (`make checks`) | 80.1 ps at SS | 88.4 ps at SS | **172.4 ps at SS, 19 pins over (`make w3-checks`), and 7 pins over sign-off's 160 ps, open** |
+| register clock slew at TT | at most 60 ps | 34.5 ps | 55.0 ps | 28.4 ps | **152.2 ps, open** |
+| port register skew at SS | at most 62.5 ps | 27.4 ps | 18.6 ps | 19.0 ps (limit 50 ps) | 40.3 ps |
+| SRAM clock lead at SS | about 60 ps | 67.9 to 76.3 ps (`make checks`) | 52.5 to 58.1 ps (tree frozen) | 58.1 to 62.9 ps (`make 1ghz-checks`) | 63.5 to 74.8 ps (`make w3-checks`) |
 | routing, DRC and LVS | no violation | 0 | 0 | 0 | 0 |
-| static IR drop | at most 2% per rail | 1.08% (SRAM power from the Liberty, an estimate) | 1.08% | 1.34% at 3.125 mW per SRAM (an estimate) | 1.07% (sign-off), 1.32% (flow), at 2.5 mW per SRAM (an estimate) |
-| power on the bench workload at TT | none | 89.7 mW (an estimate, as above) | 89.8 mW | 113.0 mW (an estimate) | 68.5 mW (an estimate) |
-| SLVT share | at most 25% of cells | 1.9% (`make checks`) | 1.8% | 1.8% | 2.0% |
-| hold-buffer area | under 8% of cell area | 2.40% (`make checks`) | 2.38% | 2.96% | 2.79% |
-| utilization, final | at most 70% | 62.29% (`make checks`) | 62.79% | 63.85% | 64.32% |
-| ECO cells added | at most 3% of A0's 19,756 instances (592) | | 198 (190 in round 1, 8 in round 2) | 14 in the grade's own ECO round | 12 in its own ECO round |
-| ECO cells resized or moved | at most 5% (987), none by more than 2 um | | 0 (`make check-eco`) | 16 resized (threshold voltage), 0 moved | 0 resized, 0 moved |
+| static IR drop | at most 2% per rail | 1.08% at 2.5 mW per SRAM (an estimate) | 1.08% | 1.34% at 3.125 mW per SRAM (an estimate) | 1.07% at 2.5 mW per SRAM (an estimate) |
+| power on the bench workload at TT | none | 89.6 mW (an estimate, as above) | 89.8 mW | 113.0 mW (an estimate) | 68.7 mW (an estimate) |
+| SLVT share | at most 25% of cells | 2.3% (`make checks`) | 1.8% | 1.9% | 2.0% |
+| hold-buffer area | under 8% of cell area | 1.89% (`make checks`) | 2.38% | 2.94% | 4.47% |
+| utilization, final | at most 70% | 62.25% (`make checks`) | 62.79% | 63.75% | 65.75% |
+| ECO cells added | at most 3% of A0's instances | | 198 (190 in round 1, 8 in round 2) | 25 in the grade's own ECO round (22 buffers on 12 nets, 3 hold) | 2 in its own ECO round |
+| ECO cells resized or moved | at most 5%, none by more than 2 um | | 0 (`make check-eco`) | 0 resized, 0 moved | 2 resized (setup), 0 moved |
 | clock tree and SRAMs | frozen | | unchanged (`make check-eco`) | kept in its ECO | kept in its ECO |
 | equivalence to A0's final netlist | proved | | 6 of 6 items | to its own synthesized netlist: 6 of 6 items | to its own synthesized netlist: 6 of 6 items |
 | lock | the project's limits equal the locked ones | passed | passed | passed | passed |
 
+## Register port and event valid in reset
+
+Two defects of the RTL, present in every design, were mended at commit 1945a1d, with the constraints that the second needs.
+
+- The register port took a `cfg_req` still held after `cfg_ack` through a `cfg_rst_n` reset as a new request, because the reset cleared `cfg_ack`, so the access was performed twice and its acknowledge went to the next access. A flip-flop `req_acked` of `fbd_cfg_port` now follows `cfg_ack` while `cfg_req` is held, has no reset, and keeps the port from accepting; it clears at the first edge that samples `cfg_req` low. The interface document's *Register port*, *Resets* and *Where requests meet* give the outcome.
+- `m_axis_tvalid` stayed high with events in flight for two `clk` edges of a `rst_n` reset (three in the grade), because only the synchronized reset cleared its flip-flop. The port is now that flip-flop (`o_valid`) AND the `rst_n` pin. The functional crossing bound of the reset inputs times the path, 750 ps with the 500 ps output budget (500 ps in the grade); the routed path takes 165 ps from pin to port at SS in A0 (signoff-8). In shift the constraints hold `rst_n` at 1.
+- The locked testbench's register master can keep `cfg_req` after `cfg_ack` through `cfg_rst_n` (bit 53 of an access line). The reference model follows both mends, and the runs `rst_cfg` and `rst_clk` of all three vector sets gained the sequences that fail on the RTL before the mend and pass after it: nine accesses held 7 to 12 cycles through a minimum-length `cfg_rst_n` at each phase, and `rst_n` falling at ten points of a stream of one record a cycle (`tests/cases/README.rst`). They are extensions of existing runs because the sign-off's design check allows twelve runs.
+- The ECO of B0, the grade and the derivative is the script it was; no ECO or metal-change script became unused, since every design was laid out again.
+
 ## 1 GHz speed grade
 
 The grade `whinchat_fbd_1ghz` is the same block with `clk` at 1.0 ns, built from its own RTL through the same stages to GDS on A0's outline, pins, SRAM placement and power grid, and signed off with its own configuration and locked limits.
-It is released with A0 and B0 in release 1.3: `make signoff` builds it beside them and `make release` signs it off (signoff-7).
+It was released with A0 and B0 in release 1.3 (signoff-7) and laid out again from the mended RTL in signoff-8.
 
 - RTL: the six units that change are copies in `rtl/1ghz/` listed by `design_1ghz.json` beside the unchanged units of `rtl/`. Stage K between I1 and X holds the keys, the hashed sets and the count of twelve 12-bit ingress groups, so the latency is 8 cycles; drain slots and the seed switch act at K; the hit on the way forwarded from M comes from the registered key flag, and the hit is the last select of the merge; counters count in two 16-bit halves; each unit takes its reset from a register of its own, which moves every `rst_n` time one edge later; the fail stream's port flip-flops are on the free clock (bench-3, 1ghz-trial-2). The visible differences are in the interface document's section *1 GHz speed grade* and the integration notes.
 - Verification: the reference model's grade option writes `tests/cases/1000ps` with the cases of review rows G1, G4, G5 and G6, and the grade's bench, gating testbench, mutants and coverage run in CI beside A0's (bench-3).
 - Layout: placement with 50 ps of setup margin (1ghz-trial-2), the clock tree (1ghz-cts-1), routing without overflow or DRC (1ghz-route-1), and one round of the ECO script, which swapped the threshold voltage of 16 cells for the last 1.7 ps of setup and buffered 11 nets that routing took over 140 ps (1ghz-signoff-1).
-- Sign-off: `SIGNOFF PASS` with 29 checks passed, the lock compared and the record matched, the project's checks, the floorplan check with A0's die box, the flow's IR drop (1.66% on VDD at 3.125 mW per SRAM) and the exception report with the grade's new registers named (1ghz-signoff-1, repeated in signoff-7). The figures are recorded in `runs/signoff.csv`. `make 1ghz-timing-groups` gives the worst path of each group of the plan: every group keeps 40 ps or more of setup at SS except the tag compare from X to M, at +3.4 ps (signoff-7).
+- Sign-off in signoff-8: the ECO round buffered 12 nets with 22 buffers and added 3 hold buffers; `signoff run` passed every check but the record, whose exception count had moved, and again with `--record` gave `SIGNOFF PASS` (28 checks); the project's checks, the floorplan check with A0's die box, the flow's IR drop (1.66% on VDD at 3.125 mW per SRAM), the exception report (after commit be41395) and the views check passed. Setup is +10.7 ps at SS and hold +3.5 ps at FF.
 
 ## Three-way derivative
 
 The derivative `whinchat_fbd_w3` is A0 with `WAYS` = 3: the same function, ports, clocks, modes, pin sides, pipeline and latency of 7 cycles, with 384 entries in each table, nine SRAMs, and an ID register that reads 0x46424403.
 It is built from A0's RTL through the same stages to GDS on an outline of its own, with the grade's closing sequence, and signed off on B0's guard band with its own configuration and locked limits (`signoff/whinchat_fbd_w3.toml`).
-It is not released: its die area joins its locked limits first, and one check of the project's own fails (below).
+It is not released: its die area joins its locked limits first, and checks fail on its present layout (below).
 
 - RTL: `rtl/w3/whinchat_fbd.v` (A0's top with `WAYS` = 3 as its default) and `rtl/w3/fbd_regs.v` (the ID value), listed by `design_w3.json` beside A0's unchanged units; A0's and the grade's synthesized netlists were made again and equal signoff-7's apart from the checkout path. The visible differences are in the interface document's section *Three-way derivative*.
 - Verification: the reference model takes the way count (`model/gen_cases.py --ways 3`) and writes `tests/cases/w3`, with a full three-way set overflowing on a new key, drains of ways 0 to 2, and the ID read. All twelve runs pass on the derivative's RTL and its netlists, mutants 30 of 30 and 20 of 20, coverage 100%, and the bench, mutants and coverage run in CI beside A0's and the grade's. CI also places the derivative beside A0 and runs its floorplan and outline checks and `signoff run --early` on it.
 - Layout: outline derived from the first synthesis (14,316 cells) and frozen at a core of 115.29 x 71.28 um; A0's table columns with ways 0 and 1 facing at the north edge and way 2 under one of them (w3-trial-1); the clock tree (w3-cts-1); routing without overflow or DRC (w3-route-1); one round of the ECO script, which buffered the 8 nets over 140 ps with 12 buffers (w3-signoff-1).
-- Sign-off: `SIGNOFF PASS` with 28 checks passed on the ECO round's database, setup +16.2 ps and hold +4.5 ps at FF, its figures recorded in `runs/signoff.csv` (w3-signoff-1); the floorplan and outline checks, the IR drop (1.32% in the flow), the exception report and the views check passed. `make w3-signoff` in a clean clone repeated the streams, the netlists, the views and every figure, and the sign-off command run again there with the record rows gave `SIGNOFF PASS` with 29 checks passed and the record compared (w3-signoff-1).
+- Sign-off: on the RTL before the mend, `SIGNOFF PASS` with 28 checks passed on the ECO round's database (w3-signoff-1). On the mended RTL, laid out again in signoff-8, the ECO round buffered 2 nets with 1 buffer and resized 2 cells for setup, and `signoff run` fails the electrical and clocks checks on the clock tree (below); setup is +7.6 ps at SS and hold +5.3 ps at FF, and its figures are recorded in `runs/signoff.csv`. The outline check, the IR drop (1.32% in the flow), the exception report and the views check passed.
 
 Open for the derivative:
 
-- The clock-net transition check fails: 13 leaf-buffer inputs are over 100 ps, the worst 149.0 ps at SS, on three branch nets that the clock-tree stage's leaf moves spread across the stacked SRAM columns. One fix was tried and withdrawn (w3-cts-2), and the miss stands in `signoff/pending`. `make w3-signoff` therefore ends with status 1.
-- The synchronized reset reaches the O clock gate through a chain of 17 buffers and keeps +16.2 ps of setup, the derivative's worst path, against +237.5 ps in A0 (w3-route-1).
+- The clock tree of the stage C branches fails: the project's clock-net transition check finds 19 pins over 100 ps, the worst 172.4 ps at SS at `clkbuf_3_0_0_u_row_table.c_clock_split/A`, and sign-off's electrical check 7 pins over 160 ps and its clocks check a register clock slew of 152.2 ps at TT (limit 60 ps) on the same branch (signoff-8). The cause is the one of w3-signoff-1 (149.0 ps on 13 pins there): the clock-tree stage's leaf moves spread a branch across the stacked SRAM columns. One fix was tried and withdrawn (w3-cts-2). The misses stand in `signoff/pending`, and `make w3-signoff` ends with status 1.
+- Synthesis of the mended RTL gives 14,925 cells against the 14,316 from which the frozen outline was derived, so the start utilization is 54.69% and the floorplan check's 54.0% +/- 0.5% fails (signoff-8). CI's placement of the derivative passes that check only as the miss listed in `signoff/pending` (`scripts/listed_miss.py`, which fails on any other failed item, a missing row or a missing verdict).
+- Setup is +7.6 ps at SS after the ECO round, which resized 2 cells for it; the synchronized reset into the O clock gate was the thinnest path in w3-route-1 (+16.2 ps).
 - Its die area (9,042.5 um²) is not yet one of its locked limits, and `make release` does not cover it.
-- `make signoff` now runs the derivative's chain beside the other three; that run of four designs was not made, and its length is planned at about 5 hours from the sessions measured (w3-signoff-1).
 
 ## Release 1.3
 
@@ -171,7 +183,7 @@ The project needs these tools on the PATH: the `signoff` command (the project's 
 The test command is `make ci`, which `.ci/run` calls.
 Build results go to `build/`, which may be a link to a cache folder.
 
-Every stage runs at a pinned thread count, since the placer and the router repeat their results exactly only at a fixed count: 4 threads for A0's and B0's stages and 12 for detailed routing and the ECO, 3 for the grade's and the derivative's stages and 12 for their detailed routing and ECO, 3 or 8 for `signoff run`.
+Every stage runs at a pinned thread count, since the placer and the router are only known to repeat their results exactly at a fixed count: 4 threads for A0's and B0's stages and 7 for detailed routing and the ECO, 3 for the grade's and the derivative's stages and 7 for their detailed routing and ECO, 3 or 8 for `signoff run`. At 7 threads two routing sessions fit side by side in the pool. (The ECO's detailed routing of B0 gave the same violation counts at 7 and at 12 threads in signoff-8.)
 Each OpenROAD, KLayout, checking or `signoff run` session takes its thread count from a pool of the machine's cores (`scripts/thread_pool.py`, a set of lock files under `build/threads/`) and gives it back when it ends, in the order in which the sessions asked, so that `make signoff` runs the grade's and the derivative's chains beside A0's and B0's without using more threads than there are cores.
 The pool counts the thread count that each session is given; `signoff run -j N` is counted as N.
 
