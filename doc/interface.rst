@@ -526,10 +526,11 @@ The synchronized ``rst_n`` reaches each unit through a reset register of its own
      - ends at *j* + 130
    * - first beat accepted, first access performed
      - at *j* + 131
+   * - an access performed before ``rst_n`` completes with the value read if ``cfg_ack`` rises before
+     - *j* + 129
 
 The minimum lengths and every ``cfg_rst_n`` time are those of *Resets*.
-An access that meets ``rst_n`` before it is performed is performed at *j* + 131 or later.
-An access performed before ``rst_n`` completes with the value read if ``cfg_ack`` rises before ``clk`` edge *j* + 129, and is otherwise performed again at *j* + 131 or later.
+An access that meets ``rst_n`` before it is performed is performed at *j* + 131 or later, and so is one performed before ``rst_n`` whose ``cfg_ack`` rises at *j* + 129 or later.
 
 Three-way derivative
 --------------------
