@@ -2,37 +2,37 @@ name,figure,value
 whinchat_fbd,bench_cycles,8270
 whinchat_fbd,bench_latency_cycles,7
 whinchat_fbd,bench_records_per_cycle,1
-whinchat_fbd,cell_area_um2,2936.51
+whinchat_fbd,cell_area_um2,2931.91
 whinchat_fbd,core_area_um2,10254.1
 whinchat_fbd,die_area_um2,11172.2
 whinchat_fbd,excepted_endpoints,1432
-whinchat_fbd,exceptions,14
-whinchat_fbd,hold_slack_ns,0.002995
+whinchat_fbd,exceptions,15
+whinchat_fbd,hold_slack_ns,0.006148
 whinchat_fbd,latency_spread_cycles,0
 whinchat_fbd,max_delays_ns,1.25
 whinchat_fbd,period_ns,1.25
-whinchat_fbd,power_mw,89.6663
-whinchat_fbd,setup_slack_ns,0.134631
-whinchat_fbd,synth_cells,16562
-whinchat_fbd,timed_endpoints,9742
-whinchat_fbd,wire_length_um,241131
+whinchat_fbd,power_mw,89.6294
+whinchat_fbd,setup_slack_ns,0.076936
+whinchat_fbd,synth_cells,16630
+whinchat_fbd,timed_endpoints,9745
+whinchat_fbd,wire_length_um,245153
 whinchat_fbd_1ghz,bench_cycles,8446
 whinchat_fbd_1ghz,bench_latency_cycles,8
 whinchat_fbd_1ghz,bench_records_per_cycle,1
-whinchat_fbd_1ghz,cell_area_um2,3096.14
+whinchat_fbd_1ghz,cell_area_um2,3086.21
 whinchat_fbd_1ghz,core_area_um2,10254.1
 whinchat_fbd_1ghz,die_area_um2,11172.2
 whinchat_fbd_1ghz,excepted_endpoints,1476
-whinchat_fbd_1ghz,exceptions,14
-whinchat_fbd_1ghz,hold_slack_ns,0.006542
+whinchat_fbd_1ghz,exceptions,15
+whinchat_fbd_1ghz,hold_slack_ns,0.003528
 whinchat_fbd_1ghz,latency_spread_cycles,0
 whinchat_fbd_1ghz,max_delays_ns,1
 whinchat_fbd_1ghz,period_ns,1
-whinchat_fbd_1ghz,power_mw,113.027
-whinchat_fbd_1ghz,setup_slack_ns,0.003368
-whinchat_fbd_1ghz,synth_cells,17405
-whinchat_fbd_1ghz,timed_endpoints,10780
-whinchat_fbd_1ghz,wire_length_um,234440
+whinchat_fbd_1ghz,power_mw,112.994
+whinchat_fbd_1ghz,setup_slack_ns,0.010663
+whinchat_fbd_1ghz,synth_cells,17564
+whinchat_fbd_1ghz,timed_endpoints,10783
+whinchat_fbd_1ghz,wire_length_um,230693
 whinchat_fbd_b0,bench_cycles,8270
 whinchat_fbd_b0,bench_latency_cycles,7
 whinchat_fbd_b0,bench_records_per_cycle,1
@@ -54,17 +54,17 @@ whinchat_fbd_b0,wire_length_um,244883
 whinchat_fbd_w3,bench_cycles,7518
 whinchat_fbd_w3,bench_latency_cycles,7
 whinchat_fbd_w3,bench_records_per_cycle,1
-whinchat_fbd_w3,cell_area_um2,2693.26
+whinchat_fbd_w3,cell_area_um2,2810.66
 whinchat_fbd_w3,core_area_um2,8217.87
 whinchat_fbd_w3,die_area_um2,9042.52
 whinchat_fbd_w3,excepted_endpoints,1432
-whinchat_fbd_w3,exceptions,14
-whinchat_fbd_w3,hold_slack_ns,0.004514
+whinchat_fbd_w3,exceptions,15
+whinchat_fbd_w3,hold_slack_ns,0.005259
 whinchat_fbd_w3,latency_spread_cycles,0
 whinchat_fbd_w3,max_delays_ns,1.25
 whinchat_fbd_w3,period_ns,1.25
-whinchat_fbd_w3,power_mw,68.5376
-whinchat_fbd_w3,setup_slack_ns,0.016197
-whinchat_fbd_w3,synth_cells,14316
-whinchat_fbd_w3,timed_endpoints,9202
-whinchat_fbd_w3,wire_length_um,200208
+whinchat_fbd_w3,power_mw,68.6679
+whinchat_fbd_w3,setup_slack_ns,0.007636
+whinchat_fbd_w3,synth_cells,14925
+whinchat_fbd_w3,timed_endpoints,9205
+whinchat_fbd_w3,wire_length_um,200086
