@@ -43,6 +43,10 @@ Routing
    The detailed router keeps the wires of routed nets through its first three passes and routes the nets without wires, so A0's wiring stays wherever the ECO did not reach.
    A0 wires on M1 and M2 that cross a new cell would stand against its pins through those passes, so the nets that own them lose their wires too and are routed from the start.
    The router still visits every region of the block in each pass, so the stage takes about as long as a few passes of A0's detailed route (run eco-1).
+   B0's rounds take the wires off every data net instead, and only the clock nets keep A0's wires (``ECO_REROUTE_ALL``, run signoff-8).
+   On A0 of the register-port and reset mend, the router's third pass with A0's wires kept ripped up the scan net of ``m_axis_tdata[60]`` in a window that held the pin but not its one access point, and stopped with DRT-1231, while A0's own route of the same cells had passed that pass.
+   A round then takes about as long as A0's detailed route.
+   The grade's and the derivative's rounds keep the untouched wires.
 
 Fill
    The fillers go back after routing, as in A0.

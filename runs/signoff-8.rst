@@ -87,7 +87,7 @@ The record failed in A0 and the grade only because the figures had moved with th
 ``signoff run --record`` on the same databases wrote the new rows of ``runs/signoff.csv`` and passed every check.
 The derivative's rows were recorded the same way, on a database that fails the two checks above.
 
-A0's own checks: scan shift through 8 chains (7 of 258 ``clk`` flip-flops and one of 88 ``cfg_clk`` flip-flops, ``req_acked`` being the 88th), the four-state reset, clock-net transition 87.2 ps at SS, port-register skew 12.5 ps at SS, SLVT 2.3%, hold buffers 1.89%, utilization 62.25%, and the B0 preview with 44 data nets over 160 ps (worst 220.6 ps at FF) and no hold endpoint short of 10 ps.
+A0's own checks: scan shift through 8 chains (seven of 258 ``clk`` flip-flops, and one of 88 ``cfg_clk`` flip-flops, one more than before for ``req_acked``), the four-state reset, clock-net transition 87.2 ps at SS, port-register skew 12.5 ps at SS, SLVT 2.3%, hold buffers 1.89%, utilization 62.25%, and the B0 preview with 44 data nets over 160 ps (worst 220.6 ps at FF) and no hold endpoint short of 10 ps.
 The SRAM clock pins lead the ``clk`` mean by 67.9 to 76.3 ps at SS, more than the 52.5 to 58.4 ps of signoff-7.
 
 B0's ECO and the router stop
@@ -121,8 +121,10 @@ The stop was reproduced from the database written just before detailed routing, 
    * - calls of the first two iterations only, repeated until no violation is left (commit a7fb228)
      - 933 after the first call, 1,863 after the second, whose first iteration rerouted what the ECO keeps; stopped and reverted (920a026)
 
-B0 therefore has no database of the present RTL.
-The miss stands in ``signoff/pending`` as ``b0-eco``.
+Since A0's own route of the same cells, from no wires, had passed every iteration, B0's rounds now take the wires off every data net and keep only the clock nets' (commit 18ca758, ``ECO_REROUTE_ALL``).
+Round 1 then ran from 00:45 to 01:34 with the router at 7 threads: 20,211 nets routed again, 8,158, 903, 679, 24, 5, 5 and 0 violations in 42 minutes, no stop.
+It added the same 200 cells (0.89% of A0's 22,349 instances), resized and moved none, and left 2 data nets over 160 ps for round 2, which buffered the 3 nets over 150 ps with 4 buffers and routed every data net again as well.
+B0_ROUND2
 
 The derivative
 --------------
@@ -141,5 +143,5 @@ The grade's ECO outputs were given the time of the new ECO script, whose command
 Not run
 -------
 
-B0's sign-off, checks, ECO check and views; ``make release``; A0's views were built after the run (``make views-a0 views-check-a0``).
-The timing groups of the grade and the derivative were not reported.
+``make release``. A0's views were built after the run (``make views-a0 views-check-a0``) and read back within 0.6 ps of its sign-off slacks.
+B0_NOT_RUNThe timing groups of the grade and the derivative were not reported.
