@@ -15,7 +15,7 @@ A three-way derivative, `whinchat_fbd_w3`, is A0's RTL with three ways per table
 The RTL of every design changed at commit 1945a1d: the register port no longer takes a `cfg_req` held through `cfg_rst_n` after its `cfg_ack` as a new request, and the `rst_n` pin holds `m_axis_tvalid` low (see *Register port and event valid in reset*).
 Every design was laid out again from it in run signoff-8, `make signoff` in a clean clone of commit 3e63fca.
 There A0 and the grade passed every sign-off check but the record of their moved figures, `signoff run --record` on the same databases gave `SIGNOFF PASS` and wrote `runs/signoff.csv`, and both pass the project's own checks.
-B0 is not rebuilt: the first round of its ECO stops in the detailed router with DRT-1231 on the new A0 database, so the B0 that `signoff run` passed in signoff-7 is of the RTL before the mend, and `make signoff` ends with status 1.
+B0 is not yet rebuilt: its first ECO round stopped in the detailed router with DRT-1231 on the new A0 database while it kept A0's wires, and with every data net routed again (commit 18ca758) the first round routed clean but the second had not finished when this was written. The B0 that `signoff run` passed in signoff-7 is of the RTL before the mend, and `make signoff` ended with status 1.
 The derivative fails two sign-off checks and two of the project's own on its clock tree and start utilization (below).
 
 The outline of A0 is frozen: the floorplan stage takes the core of 128.304 x 79.92 um that 54% starting utilization gave at RTL freeze.
