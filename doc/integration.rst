@@ -88,7 +88,7 @@ The block is handed off in two revisions.
 A0 is the routed result of the flow.
 B0 is A0 with the buffers of an engineering change order, made on A0's routed database (:doc:`eco`).
 In run signoff-4 the ECO added 198 buffers, 191 for data-net transition and 7 for hold, and resized or moved no cell.
-That B0 is of the RTL before the register-port and reset mend: on A0 of the present RTL the ECO's detailed routing has not yet completed (run signoff-8), so no B0 of the present RTL is handed off.
+That B0 is of the RTL before the register-port and reset mend. The B0 of the present RTL (run signoff-8) added 208 cells and fails sign-off on one data net at 172.1 ps, so it is not yet handed off.
 The outline, ports, pins, clock tree and SRAMs of the two revisions are the same.
 In that run the two abstract LEFs were identical, and the timing models had the same arcs, with their own values and pin capacitances and 50.6 um\ :sup:`2` more area in B0.
 Each revision is signed off with its own constraints, and its views go into a folder of their own.

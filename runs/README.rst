@@ -389,13 +389,13 @@ Area is standard cells, taps and SRAMs as ``report_design_area`` gives it.
      - 62.25% utilization, 2,931.9 of standard cells, 2.3% SLVT
      - signoff-8.rst
    * - signoff-8 B0
-     - ECO round 1 on the new A0: 199 buffers on 116 nets and 1 hold buffer; the router's third iteration stopped with DRT-1231 on the scan input of ``m_axis_tdata[60]``, again at 12 threads, with 6 access points a pin and with the router called twice; repeated two-iteration calls left 933 and then 1,863 violations
-     -
-     -
-     -
-     -
-     - stopped (933 after two iterations)
-     -
+     - ECO on the new A0: with A0's wires kept, round 1 (199 buffers on 116 nets, 1 hold buffer) stopped in the router's third iteration with DRT-1231 on the scan input of ``m_axis_tdata[60]``, again at 12 threads, with 6 access points a pin and with the router called twice, and repeated two-iteration calls left 933 and then 1,863 violations; with every data net routed again both rounds routed clean (208 cells added, none resized or moved); sign-off fails electrical on the 31 loads of ``_04921_`` (172.1 ps at FF), which the load split left unbuffered
+     - +88.3 (sign-off, func)
+     - 0.0
+     - +2.6 (FF, 10 ps uncertainty)
+     - 0
+     - 0
+     - 62.77% utilization, 2,985.5 of standard cells, 2.3% SLVT, 208 cells added
      - signoff-8.rst
    * - signoff-8 grade
      - the 1 GHz grade laid out again: routed in 7 iterations, one ECO round (22 buffers on 12 nets, 3 hold buffers); ``SIGNOFF PASS`` 28 with ``--record``; 8 of 8 own checks, floorplan check, IR 1.66% in the flow, exception report after be41395, views check

@@ -124,7 +124,12 @@ The stop was reproduced from the database written just before detailed routing, 
 Since A0's own route of the same cells, from no wires, had passed every iteration, B0's rounds now take the wires off every data net and keep only the clock nets' (commit 18ca758, ``ECO_REROUTE_ALL``).
 Round 1 then ran from 00:45 to 01:34 with the router at 7 threads: 20,211 nets routed again, 8,158, 903, 679, 24, 5, 5 and 0 violations in 42 minutes, no stop.
 It added the same 200 cells (0.89% of A0's 22,349 instances), resized and moved none, and left 2 data nets over 160 ps for round 2, which buffered the 3 nets over 150 ps with 4 buffers and routed every data net again as well.
-Round 2 was still routing when this record was written (its first two iterations left 8,047 and 1,007 violations), so B0 of the present RTL is not yet signed off.
+Round 2 routed every data net again as well (8,047, 1,007, 556, 7 and 0 violations) and ended at 02:19.
+B0 then has 208 cells more than A0 (1.06%), none resized or moved, and its clock tree and SRAMs unchanged (``make check-eco``).
+``signoff run`` with ``--record`` passed 28 checks and failed electrical: 10 pins over 160 ps, the worst 172.1 ps at FF at ``_22492_/B``, all loads of the net ``_04921_``.
+That net has 31 loads within 60 um of each other, so the ECO's load split made one group, the one nearest the driver, which it leaves without a buffer; both rounds listed it (170.7 ps before, 172.1 ps after) and changed nothing.
+Setup is +88.3 ps at SS and hold +2.6 ps at FF; the project's checks pass but the B0 preview on that net, and the floorplan check passes.
+The miss stands in ``signoff/pending``.
 
 The derivative
 --------------
@@ -144,5 +149,5 @@ Not run
 -------
 
 ``make release``. A0's views were built after the run (``make views-a0 views-check-a0``) and read back within 0.6 ps of its sign-off slacks.
-B0's sign-off, checks, ECO check and views, which wait for its second round.
+B0's views.
 The timing groups of the grade and the derivative were not reported.

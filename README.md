@@ -15,7 +15,7 @@ A three-way derivative, `whinchat_fbd_w3`, is A0's RTL with three ways per table
 The RTL of every design changed at commit 1945a1d: the register port no longer takes a `cfg_req` held through `cfg_rst_n` after its `cfg_ack` as a new request, and the `rst_n` pin holds `m_axis_tvalid` low (see *Register port and event valid in reset*).
 Every design was laid out again from it in run signoff-8, `make signoff` in a clean clone of commit 3e63fca.
 There A0 and the grade passed every sign-off check but the record of their moved figures, `signoff run --record` on the same databases gave `SIGNOFF PASS` and wrote `runs/signoff.csv`, and both pass the project's own checks.
-B0 is not yet rebuilt: its first ECO round stopped in the detailed router with DRT-1231 on the new A0 database while it kept A0's wires, and with every data net routed again (commit 18ca758) the first round routed clean but the second had not finished when this was written. The B0 that `signoff run` passed in signoff-7 is of the RTL before the mend, and `make signoff` ended with status 1.
+B0 is rebuilt but not signed off: its first ECO round stopped in the detailed router with DRT-1231 on the new A0 database while it kept A0's wires, and with every data net routed again (commit 18ca758) both rounds routed clean after the run, but one net, `_04921_` with 31 loads, keeps 172.1 ps at FF against 160 ps, and `signoff run` fails its electrical check on it. `make signoff` ended with status 1.
 The derivative fails two sign-off checks and two of the project's own on its clock tree and start utilization (below).
 
 The outline of A0 is frozen: the floorplan stage takes the core of 128.304 x 79.92 um that 54% starting utilization gave at RTL freeze.
@@ -23,36 +23,36 @@ The outline of A0 is frozen: the floorplan stage takes the core of 128.304 x 79.
 ## Targets and results
 
 Figures are those of `signoff run` and of the project's own checks in run signoff-8 (commit 3e63fca, with the exception report of be41395) on each final database with extracted parasitics.
-B0's column is signoff-7's, of the RTL before the mend, and is not of the present design.
+B0's figures are of its two ECO rounds on A0 of signoff-8, made in the same clone after the run with every data net routed again.
 The grade's limits are those of B0 at a period of 1.0 ns, and the derivative's those of B0 at 1.25 ns.
 
-| target | limit | A0 | B0 (signoff-7, earlier RTL) | 1 GHz grade | three-way derivative (not released) |
+| target | limit | A0 | B0 (not signed off) | 1 GHz grade | three-way derivative (not released) |
 |---|---|---|---|---|---|
 | throughput | 1 record per cycle | 1.0 (bench `+test=workload`) | 1.0 | 1.0 | 1.0 |
 | latency, equal for every record | at most 9 cycles | 7 in every run | 7 in every run | 8 in every run | 7 in every run |
 | mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 19 of 20 | 30 of 30, 20 of 20 |
 | RTL coverage | 90% of lines and branches | 100% and 100% | the same | 100% and 100% | 100% and 100% |
 | gate-level runs | every run on both netlists | 24 of 24 items (12 runs) | 24 of 24 items | 24 of 24 items | 24 of 24 items |
-| standard cells | planned 17,000, ceiling 34,000, synthesized at most 51,000 | 16,630 synthesized, 19,581 placed | 19,942 placed | 17,564 synthesized, 21,067 placed | 14,925 synthesized (planned 15,000, ceiling 30,000), 18,856 placed |
+| standard cells | planned 17,000, ceiling 34,000, synthesized at most 51,000 | 16,630 synthesized, 19,581 placed | 19,789 placed | 17,564 synthesized, 21,067 placed | 14,925 synthesized (planned 15,000, ceiling 30,000), 18,856 placed |
 | die area | 11,060 to 11,180 um² | 11,172.2 um² | 11,172.2 um² (frozen) | 11,172.2 um² (A0's outline) | 9,042.5 um² (119.61 x 75.6 um, frozen) |
 | starting utilization | 54% | 54.13% (`make check-floorplan`) | as A0 | 55.02% (planned 55% in A0's outline) | **54.69%, over the check's 0.5% (`make w3-check-floorplan`), open** |
-| setup slack at SS, func | 0 ps or better | +76.9 ps | +139.5 ps | +10.7 ps at 1.0 ns | +7.6 ps |
-| hold slack at FF, func and shift | 0 ps or better | +6.1 ps at 5 ps uncertainty | +3.1 ps at 10 ps uncertainty | +3.5 ps at 10 ps uncertainty | +5.3 ps at 10 ps uncertainty |
-| data-net transition, every corner and mode | 250 ps (A0), 160 ps (B0) | 220.6 ps at FF | 157.6 ps at SS | 153.5 ps at FF (limit 160 ps) | 139.6 ps at SS (B0 preview, limit 160 ps) |
-| clock-net transition, every corner and mode | at most 100 ps | 87.2 ps at SS (`make checks`) | 80.1 ps at SS | 88.4 ps at SS | **172.4 ps at SS, 19 pins over (`make w3-checks`), and 7 pins over sign-off's 160 ps, open** |
-| register clock slew at TT | at most 60 ps | 34.5 ps | 55.0 ps | 28.4 ps | **152.2 ps, open** |
-| port register skew at SS | at most 62.5 ps | 27.4 ps | 18.6 ps | 19.0 ps (limit 50 ps) | 40.3 ps |
-| SRAM clock lead at SS | about 60 ps | 67.9 to 76.3 ps (`make checks`) | 52.5 to 58.1 ps (tree frozen) | 58.1 to 62.9 ps (`make 1ghz-checks`) | 63.5 to 74.8 ps (`make w3-checks`) |
+| setup slack at SS, func | 0 ps or better | +76.9 ps | +88.3 ps | +10.7 ps at 1.0 ns | +7.6 ps |
+| hold slack at FF, func and shift | 0 ps or better | +6.1 ps at 5 ps uncertainty | +2.6 ps at 10 ps uncertainty | +3.5 ps at 10 ps uncertainty | +5.3 ps at 10 ps uncertainty |
+| data-net transition, every corner and mode | 250 ps (A0), 160 ps (B0) | 220.6 ps at FF | **172.1 ps at FF on the loads of net _04921_, 10 pins over 160 ps, open** | 153.5 ps at FF (limit 160 ps) | 139.6 ps at SS (B0 preview, limit 160 ps) |
+| clock-net transition, every corner and mode | at most 100 ps | 87.2 ps at SS (`make checks`) | 87.4 ps at SS | 88.4 ps at SS | **172.4 ps at SS, 19 pins over (`make w3-checks`), and 7 pins over sign-off's 160 ps, open** |
+| register clock slew at TT | at most 60 ps | 34.5 ps | 34.6 ps | 28.4 ps | **152.2 ps, open** |
+| port register skew at SS | at most 62.5 ps | 27.4 ps | 27.4 ps | 19.0 ps (limit 50 ps) | 40.3 ps |
+| SRAM clock lead at SS | about 60 ps | 67.9 to 76.3 ps (`make checks`) | 70.2 to 77.8 ps (tree frozen) | 58.1 to 62.9 ps (`make 1ghz-checks`) | 63.5 to 74.8 ps (`make w3-checks`) |
 | routing, DRC and LVS | no violation | 0 | 0 | 0 | 0 |
 | static IR drop | at most 2% per rail | 1.08% at 2.5 mW per SRAM (an estimate) | 1.08% | 1.34% at 3.125 mW per SRAM (an estimate) | 1.07% at 2.5 mW per SRAM (an estimate) |
-| power on the bench workload at TT | none | 89.6 mW (an estimate, as above) | 89.8 mW | 113.0 mW (an estimate) | 68.7 mW (an estimate) |
-| SLVT share | at most 25% of cells | 2.3% (`make checks`) | 1.8% | 1.9% | 2.0% |
-| hold-buffer area | under 8% of cell area | 1.89% (`make checks`) | 2.38% | 2.94% | 4.47% |
-| utilization, final | at most 70% | 62.25% (`make checks`) | 62.79% | 63.75% | 65.75% |
-| ECO cells added | at most 3% of A0's instances | | 198 (190 in round 1, 8 in round 2) | 25 in the grade's own ECO round (22 buffers on 12 nets, 3 hold) | 2 in its own ECO round |
-| ECO cells resized or moved | at most 5%, none by more than 2 um | | 0 (`make check-eco`) | 0 resized, 0 moved | 2 resized (setup), 0 moved |
-| clock tree and SRAMs | frozen | | unchanged (`make check-eco`) | kept in its ECO | kept in its ECO |
-| equivalence to A0's final netlist | proved | | 6 of 6 items | to its own synthesized netlist: 6 of 6 items | to its own synthesized netlist: 6 of 6 items |
+| power on the bench workload at TT | none | 89.6 mW (an estimate, as above) | 89.7 mW | 113.0 mW (an estimate) | 68.7 mW (an estimate) |
+| SLVT share | at most 25% of cells | 2.3% (`make checks`) | 2.3% | 1.9% | 2.0% |
+| hold-buffer area | under 8% of cell area | 1.89% (`make checks`) | 1.87% | 2.94% | 4.47% |
+| utilization, final | at most 70% | 62.25% (`make checks`) | 62.77% | 63.75% | 65.75% |
+| ECO cells added | at most 3% of A0's instances | | 198 (190 in round 1, 8 in round 2) | 208 (200 in round 1, 8 in round 2; 1.06%) | 2 in its own ECO round |
+| ECO cells resized or moved | at most 5%, none by more than 2 um | | 0 (`make check-eco`) | 0 (`make check-eco`) | 2 resized (setup), 0 moved |
+| clock tree and SRAMs | frozen | | unchanged (`make check-eco`) | unchanged (`make check-eco`) | kept in its ECO |
+| equivalence to A0's final netlist | proved | | 6 of 6 items | 6 of 6 items | to its own synthesized netlist: 6 of 6 items |
 | lock | the project's limits equal the locked ones | passed | passed | passed | passed |
 
 ## Register port and event valid in reset
