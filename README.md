@@ -62,7 +62,7 @@ Two defects of the RTL, present in every design, were mended at commit 1945a1d, 
 - The register port took a `cfg_req` still held after `cfg_ack` through a `cfg_rst_n` reset as a new request, because the reset cleared `cfg_ack`, so the access was performed twice and its acknowledge went to the next access. A flip-flop `req_acked` of `fbd_cfg_port` now follows `cfg_ack` while `cfg_req` is held, has no reset, and keeps the port from accepting; it clears at the first edge that samples `cfg_req` low. The interface document's *Register port*, *Resets* and *Where requests meet* give the outcome.
 - `m_axis_tvalid` stayed high with events in flight for two `clk` edges of a `rst_n` reset (three in the grade), because only the synchronized reset cleared its flip-flop. The port is now that flip-flop (`o_valid`) AND the `rst_n` pin. The functional crossing bound of the reset inputs times the path, 750 ps with the 500 ps output budget (500 ps in the grade); the routed path takes 165 ps from pin to port at SS in A0 (signoff-8). In shift the constraints hold `rst_n` at 1.
 - The locked testbench's register master can keep `cfg_req` after `cfg_ack` through `cfg_rst_n` (bit 53 of an access line). The reference model follows both mends, and the runs `rst_cfg` and `rst_clk` of all three vector sets gained the sequences that fail on the RTL before the mend and pass after it: nine accesses held 7 to 12 cycles through a minimum-length `cfg_rst_n` at each phase, and `rst_n` falling at ten points of a stream of one record a cycle (`tests/cases/README.rst`). They are extensions of existing runs because the sign-off's design check allows twelve runs.
-- The ECO of B0, the grade and the derivative is the script it was; no ECO or metal-change script became unused, since every design was laid out again.
+- B0's ECO rounds now route every data net again and keep only the clock wires (`ECO_REROUTE_ALL`, `doc/eco.rst`), because with A0's wires kept the router stopped with DRT-1231 on the new A0; the grade's and the derivative's rounds are unchanged. No ECO or metal-change script became unused, since every design was laid out again.
 
 ## 1 GHz speed grade
 
