@@ -157,30 +157,41 @@ proc pin_location { pin } {
 # The second round takes what is still over 150 ps on the routed result of the first. A net of a large driver
 # (x12 and up) with four or more loads gets its slew from the wire: its loads are cut
 # in halves along the longer side until each group spans at most 60 um, and every group
-# but the one nearest the driver gets a buffer at its centre. Any other net gets a
-# buffer beside its driver, which is then left with a short wire.
+# but the one nearest the driver gets a buffer at its centre. Loads that all fit in one
+# group are halved once, since there the load itself is the cause (31 loads within 60 um
+# kept 172 ps in signoff-8's B0). Any other net gets a buffer beside its driver, which is
+# then left with a short wire.
 set slew_target $::env(ECO_SLEW_TARGET)
 set group_span 60.0
 set fixes {}
 set fix_index 0
 
-proc split_loads { loads limit } {
-  global dbu
+proc load_spread { loads } {
   set xs {}
   set ys {}
   foreach load $loads {
     lappend xs [lindex $load 1]
     lappend ys [lindex $load 2]
   }
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+            [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+proc halve_loads { loads } {
+  lassign [load_spread $loads] width height
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+}
+
+proc split_loads { loads limit } {
+  global dbu
+  lassign [load_spread $loads] width height
   if { [llength $loads] < 2 || ($width + $height) / double($dbu) <= $limit } {
     return [list $loads]
   }
-  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-            [split_loads [lrange $sorted $half end] $limit]]
+  lassign [halve_loads $loads] low high
+  return [concat [split_loads $low $limit] [split_loads $high $limit]]
 }
 
 proc add_buffer { cell pins x y } {
@@ -226,6 +237,9 @@ foreach item [slow_nets $slew_target] {
       lappend placed [list $load $x $y]
     }
     set groups [split_loads $placed $group_span]
+    if { [llength $groups] == 1 } {
+      set groups [halve_loads $placed]
+    }
     set nearest ""
     set nearest_distance ""
     foreach group $groups {
