@@ -104,6 +104,84 @@ foreach net [$block getNets] {
 }
 puts "leaf buffers: $moved_leaves moved to their registers, $split_leaves of them split in two"
 
+# a level of buffers on wide branches
+# in the derivative the registers behind one gate lie on both sides of the stacked SRAM
+# columns, so once the leaves have moved a net that drives them can reach across the core
+# (172 ps at a leaf buffer input in signoff-8). such a net gets a buffer at the centre of
+# each group of its loads that spans at most CTS_BRANCH_SPAN um, every group alike, so that
+# each load keeps the same number of buffers from the root. dummy loads stay on the net.
+proc halve_places { places } {
+  set xs [lmap place $places { lindex $place 1 }]
+  set ys [lmap place $places { lindex $place 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $places]
+  set half [expr {[llength $sorted] / 2}]
+  return [list [expr {$width + $height}] [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+}
+
+proc group_places { places limit } {
+  lassign [halve_places $places] spread low high
+  if { [llength $places] < 2 || $spread <= $limit } {
+    return [list $places]
+  }
+  return [concat [group_places $low $limit] [group_places $high $limit]]
+}
+
+if { [info exists ::env(CTS_BRANCH_SPAN)] } {
+  set branch_limit [expr {$::env(CTS_BRANCH_SPAN) * $dbu}]
+  set wide {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] != "CLOCK" } {
+      continue
+    }
+    set driver "NULL"
+    set places {}
+    set others 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      } elseif { [string match clkload* [$inst getName]] } {
+        continue
+      } elseif { [string match BUF* [[$inst getMaster] getName]] } {
+        lappend places [list $iterm {*}[lrange [$iterm getAvgXY] 1 2]]
+      } else {
+        incr others
+      }
+    }
+    if { $driver == "NULL" || $others > 0 || [llength $places] < 2 } {
+      continue
+    }
+    if { [lindex [halve_places $places] 0] > $branch_limit } {
+      lappend wide [list $net $driver $places]
+    }
+  }
+  set branch_buffers 0
+  foreach item $wide {
+    lassign $item net driver places
+    set index 0
+    foreach group [group_places $places $branch_limit] {
+      incr index
+      set name [[$driver getInst] getName]_branch$index
+      set buffer [odb::dbInst_create $block [[$driver getInst] getMaster] $name]
+      [$buffer findITerm A] connect $net
+      set group_net [odb::dbNet_create $block ${name}_net]
+      $group_net setSigType CLOCK
+      [$buffer findITerm Y] connect $group_net
+      set iterms [lmap place $group { lindex $place 0 }]
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $group_net
+      }
+      $buffer setLocation {*}[centroid $iterms]
+      $buffer setPlacementStatus PLACED
+      incr branch_buffers
+    }
+  }
+  puts "branch buffers: [llength $wide] nets wider than $::env(CTS_BRANCH_SPAN) um, $branch_buffers buffers"
+}
+
 # SRAM branch
 # each SRAM gets a BUFx12 beside its clock pins, since its two pins load 50 fF, each
 # table a BUFx12 in its channel, and the branch a root beside the clk pin
@@ -185,16 +263,21 @@ proc sram_clock_lead { corner } {
   return [expr {$register_mean - $sum / $count}]
 }
 
-# a BUFx12 ahead of the branch root delays the branch by about 25 ps at SS
+# a BUFx12 ahead of the branch root delays the branch by about 25 ps at SS, and each
+# further pad goes ahead of the one before
 set lead [sram_clock_lead ss]
 puts [format "SRAM clock lead: %.1f ps at SS" $lead]
 set pads 0
+set head [$block findInst sram_clock_root_cell]
 while { $lead > 75.0 } {
   incr pads
-  set root [$block findInst sram_clock_root_cell]
-  lassign [$root getLocation] x y
+  lassign [$head getLocation] x y
   set pad_net [add_buffer sram_clock_pad$pads $clock_net [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 0.54}]]
-  [$root findITerm A] connect $pad_net
+  [$head findITerm A] connect $pad_net
+  set head [$block findInst sram_clock_pad${pads}_cell]
+  if { $pads > 6 } {
+    utl::error FLW 41 [format "the SRAM clock still leads the registers by %.1f ps at SS after %d pad buffers" $lead $pads]
+  }
   estimate_parasitics -placement
   set lead [sram_clock_lead ss]
   puts [format "SRAM clock lead: %.1f ps at SS after %d pad buffers" $lead $pads]
