@@ -27,6 +27,7 @@ It then makes the changes below, in this order.
 Transition
    Every data net over 140 ps at SS or FF in A0's parasitics is fixed at its cause (the wire sets these slews, so FF is no faster than SS, and A0's worst was 197.8 ps at FF), which leaves 20 ps for the rerouted wires and for the load that a new buffer puts on the old driver.
    On a net of a large driver (x12 and up) with four or more loads the slew comes from the wire, so the loads are cut in halves along the longer side until each group spans at most 60 um, and every group but the one nearest the driver gets a ``BUFx12f`` at its centre.
+   Loads that all fit in one group are halved once, and the half without the load nearest the driver gets the buffer, since there the number of loads is the cause (31 loads within 60 um kept 172.1 ps in signoff-8's B0).
    Any other net gets a ``BUFx12f`` beside its driver, which is then left with a short wire.
    Loads on frozen cells (the enable pins of clock gates) are not moved to a new buffer, and a net whose only load is frozen is left alone below 160 ps.
 
@@ -43,10 +44,10 @@ Routing
    The detailed router keeps the wires of routed nets through its first three passes and routes the nets without wires, so A0's wiring stays wherever the ECO did not reach.
    A0 wires on M1 and M2 that cross a new cell would stand against its pins through those passes, so the nets that own them lose their wires too and are routed from the start.
    The router still visits every region of the block in each pass, so the stage takes about as long as a few passes of A0's detailed route (run eco-1).
-   B0's rounds take the wires off every data net instead, and only the clock nets keep A0's wires (``ECO_REROUTE_ALL``, run signoff-8).
-   On A0 of the register-port and reset mend, the router's third pass with A0's wires kept ripped up the scan net of ``m_axis_tdata[60]`` in a window that held the pin but not its one access point, and stopped with DRT-1231, while A0's own route of the same cells had passed that pass.
+   Every round now takes the wires off every data net instead, and only the clock nets keep A0's wires (``ECO_REROUTE_ALL``).
+   On A0 of the register-port and reset mend, the router's third pass with A0's wires kept ripped up the scan net of ``m_axis_tdata[60]`` in a window that held the pin but not its one access point, and stopped with DRT-1231, while A0's own route of the same cells had passed that pass (signoff-8).
+   The grade's round stopped in the same way on the scan enable pin of ``u_col_table.m_tag[10]`` (signoff-9), so the grade and the derivative route every data net again as well.
    A round then takes about as long as A0's detailed route.
-   The grade's and the derivative's rounds keep the untouched wires.
 
 Fill
    The fillers go back after routing, as in A0.

@@ -410,10 +410,10 @@ proc low_wire_over { wire boxes } {
   return 0
 }
 
-# B0's rounds route every data net again, because with A0's wires kept the router's third iteration
+# every data net is routed again, because with A0's wires kept the router's third iteration
 # ripped up a scan net inside a window that holds its pin but not the pin's access point and
-# stopped (DRT-1231, run signoff-8), while A0's own routing of the same cells passed. The clock
-# nets keep A0's wires.
+# stopped (DRT-1231 in B0, run signoff-8, and in the grade, run signoff-9), while A0's own routing
+# of the same cells passed. the clock nets keep A0's wires.
 set reroute_all [expr {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL) == 1}]
 
 foreach net [$block getNets] {
