@@ -177,7 +177,9 @@ The plan was then changed as each row says.
 The derivative's floorplan check passed on its placed database (w3-trial-1) and on its final database, with the outline check of the frozen die box (W1, W3).
 The B0 preview failed on the routed database with one data net at 205.9 ps and passed in all six sessions after the ECO round, whose database gave ``SIGNOFF PASS`` (W2, runs w3-route-1 and w3-signoff-1).
 The ``regs`` and ``drift`` runs read 0x46424403 from the ID register on the RTL and on both netlists (W4), and the views check read the derivative's views back within 0.7 ps of its sign-off slacks (W5).
-W6 can no longer be covered by GDS equality, because A0's RTL changed at commit 1945a1d; A0's floorplan, power-grid and clock-tree scripts are unchanged since signoff-7, and A0 was built by them in signoff-8.
+W6 can no longer be covered by GDS equality, because A0's RTL changed at commit 1945a1d.
+A0's floorplan and power-grid scripts are unchanged since signoff-7, and A0 was built by them in signoff-8.
+The clock-tree script later gained the derivative's level of branch buffers, set only by the derivative's build, and run again on signoff-8's placed databases it wrote A0's and the grade's clock-tree databases byte for byte as before (w3-cts-3).
 W7 is covered in part: ``make signoff`` of the four designs ran in signoff-8 with the routing sessions at 7 threads, two side by side, and ended after 3 hours 10 minutes without B0.
 
 .. list-table::
@@ -218,7 +220,7 @@ W7 is covered in part: ``make signoff`` of the four designs ran in signoff-8 wit
      - minor
      - A0's floorplan stage uses fixed core numbers and places ways 0 and 1 north and 2 and 3 south, and its SRAM clock branch assumes that placement, so editing them would change A0's GDS.
      - The derivative has a floorplan script of its own (``flow/scripts/floorplan_w3.tcl``). The clock-tree stage finds the SRAMs and their tables by query and places each branch buffer from the SRAM's own position, so it serves both without a change. A0's scripts stay as they are.
-     - A0's scripts unchanged since signoff-7 and used by A0 in signoff-8; GDS equality no longer applies after the RTL change of commit 1945a1d
+     - A0's floorplan and power-grid scripts unchanged since signoff-7 and used by A0 in signoff-8, and A0's clock-tree database equal to signoff-8's with the present clock-tree script (w3-cts-3); GDS equality no longer applies after the RTL change of commit 1945a1d
    * - W7
      - minor
      - The derivative's routing and ECO round add about an hour of 12-thread sessions to ``make signoff`` (3 h 47 min for three designs).

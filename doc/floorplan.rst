@@ -149,6 +149,9 @@ The register tree is built by the tree builder from ``BUFx12`` LVT buffers, with
 The tree builder clocks the 19 clock gates from a branch of their own, builds a tree under each gate, and balances the gated registers against the ungated ones with delay buffers.
 It leaves each leaf buffer at a branch point of its tree, which can be tens of microns from registers that placement moved away from the rest of their group.
 The flow therefore moves every leaf buffer to the centre of its registers, and splits a leaf whose registers spread over more than 24 um in two.
+In the three-way derivative the registers behind one gate can lie on both sides of a stacked SRAM column, so that once the leaves have moved, the net above them reaches across the core.
+Its build therefore gives each clock net that drives only buffers, and whose loads spread over more than 60 um (width plus height), a level of its own: the loads are halved along the longer side until each group spans at most 60 um, and each group gets a ``BUFx12`` at its centre, so that every load of the net keeps the same depth.
+A0 and the grade are built without this step.
 ``cfg_clk`` has a small tree of its own for the 87 flip-flops of the register port.
 
 The SRAM clock pins (``rclk`` and ``wclk``, 25 fF each) are taken off before the register tree is built, since the tree builder would put them on a macro tree of their own and clock them about 150 ps early.
@@ -171,7 +174,8 @@ After the register tree, they hang on a branch of their own, which follows the t
      - in the channel, just outside the keep-out halo, beside the clock pins
 
 The branch is meant to reach the SRAMs about 60 ps before the mean register clock at SS, so that the read path gains that time and the SRAM inputs, which need 50 ps of hold, need fewer hold buffers.
-The stage measures the lead after the branch is built and puts a ``BUFx12`` of about 25 ps ahead of the root while the lead exceeds 75 ps, and it stops if the lead falls under 45 ps.
+The stage measures the lead after the branch is built and, while the lead exceeds 75 ps, puts a ``BUFx12`` of about 25 ps ahead of the root, each new one ahead of the one before.
+It stops if the lead falls under 45 ps or is still over 75 ps after six pads.
 The lead shrinks at FF with the buffer delays.
 
 .. list-table::

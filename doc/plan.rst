@@ -658,6 +658,7 @@ Size
 The first synthesis of the derivative (run w3-trial-1) gave 14,316 standard cells and 1,878 flip-flops, against the planned 15,000 cells and the limits' ceiling of 30,000.
 The cell area is 1,818.5 um\ :sup:`2` by the LEF sizes of the cells, 1,844.0 um\ :sup:`2` with one tie cell for each tied pin.
 A0 has 16,562 standard cells, so the fourth way of each table costs about 2,250 cells, most of them in the hit compare, the forward select and the write-back of the tables.
+The RTL of commit 1945a1d synthesizes to 14,925 cells, although it adds only one flip-flop and four gates to what ABC maps: ABC's result for the flattened netlist moves by about 3% with the order of its cells, and 14,316 was a low result of that spread (run synth-3).
 
 Outline
 ~~~~~~~
@@ -696,6 +697,7 @@ The outline follows A0's rule and was derived once from the first synthesis, the
      - core plus 2.16 um on every side
 
 The floorplan stage of run w3-trial-1 read a starting utilization of 54.00%, with taps at 0.79% of the core.
+On the synthesis of the present RTL it reads 54.69%, outside the floorplan check's 0.5%; the outline stays as it is, since it is the derivative's footprint.
 The die area joins the derivative's locked limits once the first full pass has fixed it.
 
 Tables
@@ -810,6 +812,8 @@ The derivative therefore uses the grade's closing sequence.
 #. The B0 preview runs on the routed database and lists every data net over 160 ps and every hold endpoint short with 10 ps of uncertainty.
 #. One round of the ECO script runs on the routed database with the derivative's constraints, with its setup step of resizing and threshold-voltage swaps (``ECO_SETUP_MARGIN`` = 5), and its result is the database that is signed off.
 
+The registers behind one clock gate can lie on both sides of a stacked SRAM column, so the clock-tree stage gives every clock net that drives only buffers and spreads over more than 60 um a level of buffers of its own (``CTS_BRANCH_SPAN`` = 60, run w3-cts-3).
+
 A0, B0 and the grade unchanged
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -817,6 +821,7 @@ What the flow does differently for the derivative is set by variables that only 
 Its floorplan is a script of its own, selected by ``FLOORPLAN_SCRIPT``, and the clock-tree stage finds the SRAMs and their tables by query, so it places the SRAM branch of either arrangement without a change.
 The floorplan check takes the way count from the build and, at three ways, holds way 2 under way 0 or way 1 in the same orientation.
 A0's, B0's and the grade's floorplan, power-grid and clock-tree commands stay as they are.
+The clock-tree stage adds its level of buffers only where ``CTS_BRANCH_SPAN`` is set, and with A0's and the grade's settings it writes the same database as before (w3-cts-3).
 
 Build time
 ~~~~~~~~~~

@@ -415,5 +415,23 @@ Area is standard cells, taps and SRAMs as ``report_design_area`` gives it.
      - 0
      - 65.75% utilization, 2,810.7 of standard cells, 2.0% SLVT
      - signoff-8.rst
+   * - synth-3
+     - the derivative's synthesis at commits 9e1fd01 and 1945a1d, and ABC on the same netlists with the cells in other orders: the 609 extra cells come from the order of the cells, not from the mend (six orders gave 14,620 to 15,062 cells)
+     -
+     -
+     -
+     -
+     -
+     - 4,295.2 and 4,352.3 in Yosys, SRAMs included
+     - synth-3.rst
+   * - w3-cts-3
+     - three-way derivative: a level of buffers on clock nets whose loads spread over 40 and 60 um, and the SRAM pad loop chained, on signoff-8's placed database; at 60 um 44 buffers on 19 nets, worst register-tree clock pin 58.0 ps against 114.4 ps (placement estimate), two pads; A0's and the grade's clock-tree databases equal to signoff-8's with the new script
+     - +46.3 (after the tree)
+     - 0.0
+     - +8.4 (FF, 10 ps uncertainty)
+     -
+     -
+     -
+     - w3-cts-3.rst
 
 place-2 took over the fixes found in place-1 (gain-based buffering, no blockages at legalization, tie cells counted in the outline) and made no decision of its own.
