@@ -19,52 +19,52 @@ whinchat_fbd,wire_length_um,245153
 whinchat_fbd_1ghz,bench_cycles,8446
 whinchat_fbd_1ghz,bench_latency_cycles,8
 whinchat_fbd_1ghz,bench_records_per_cycle,1
-whinchat_fbd_1ghz,cell_area_um2,3086.21
+whinchat_fbd_1ghz,cell_area_um2,3086.73
 whinchat_fbd_1ghz,core_area_um2,10254.1
 whinchat_fbd_1ghz,die_area_um2,11172.2
 whinchat_fbd_1ghz,excepted_endpoints,1476
 whinchat_fbd_1ghz,exceptions,15
-whinchat_fbd_1ghz,hold_slack_ns,0.003528
+whinchat_fbd_1ghz,hold_slack_ns,0.004051
 whinchat_fbd_1ghz,latency_spread_cycles,0
 whinchat_fbd_1ghz,max_delays_ns,1
 whinchat_fbd_1ghz,period_ns,1
-whinchat_fbd_1ghz,power_mw,112.994
-whinchat_fbd_1ghz,setup_slack_ns,0.010663
+whinchat_fbd_1ghz,power_mw,112.986
+whinchat_fbd_1ghz,setup_slack_ns,0.017011
 whinchat_fbd_1ghz,synth_cells,17564
 whinchat_fbd_1ghz,timed_endpoints,10783
-whinchat_fbd_1ghz,wire_length_um,230693
+whinchat_fbd_1ghz,wire_length_um,229815
 whinchat_fbd_b0,bench_cycles,8270
 whinchat_fbd_b0,bench_latency_cycles,7
 whinchat_fbd_b0,bench_records_per_cycle,1
-whinchat_fbd_b0,cell_area_um2,2985.55
+whinchat_fbd_b0,cell_area_um2,2989.15
 whinchat_fbd_b0,core_area_um2,10254.1
 whinchat_fbd_b0,die_area_um2,11172.2
 whinchat_fbd_b0,eco_changed_cells,0
 whinchat_fbd_b0,excepted_endpoints,1432
 whinchat_fbd_b0,exceptions,15
-whinchat_fbd_b0,hold_slack_ns,0.00264
+whinchat_fbd_b0,hold_slack_ns,0.002635
 whinchat_fbd_b0,latency_spread_cycles,0
 whinchat_fbd_b0,max_delays_ns,1.25
 whinchat_fbd_b0,period_ns,1.25
-whinchat_fbd_b0,power_mw,89.7304
-whinchat_fbd_b0,setup_slack_ns,0.088257
+whinchat_fbd_b0,power_mw,89.7322
+whinchat_fbd_b0,setup_slack_ns,0.091614
 whinchat_fbd_b0,synth_cells,19581
 whinchat_fbd_b0,timed_endpoints,9745
-whinchat_fbd_b0,wire_length_um,247979
+whinchat_fbd_b0,wire_length_um,247993
 whinchat_fbd_w3,bench_cycles,7518
 whinchat_fbd_w3,bench_latency_cycles,7
 whinchat_fbd_w3,bench_records_per_cycle,1
-whinchat_fbd_w3,cell_area_um2,2810.66
+whinchat_fbd_w3,cell_area_um2,2801.14
 whinchat_fbd_w3,core_area_um2,8217.87
 whinchat_fbd_w3,die_area_um2,9042.52
 whinchat_fbd_w3,excepted_endpoints,1432
 whinchat_fbd_w3,exceptions,15
-whinchat_fbd_w3,hold_slack_ns,0.005259
+whinchat_fbd_w3,hold_slack_ns,0.002867
 whinchat_fbd_w3,latency_spread_cycles,0
 whinchat_fbd_w3,max_delays_ns,1.25
 whinchat_fbd_w3,period_ns,1.25
-whinchat_fbd_w3,power_mw,68.6679
-whinchat_fbd_w3,setup_slack_ns,0.007636
+whinchat_fbd_w3,power_mw,68.827
+whinchat_fbd_w3,setup_slack_ns,0.022195
 whinchat_fbd_w3,synth_cells,14925
 whinchat_fbd_w3,timed_endpoints,9205
-whinchat_fbd_w3,wire_length_um,200086
+whinchat_fbd_w3,wire_length_um,200633
