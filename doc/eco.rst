@@ -98,6 +98,13 @@ Rounds
      - 190 and 8, 0, 0
      - 859 and 46 (1,286 rerouted in sign-off's count)
      - no data net over 160 ps (157.6 ps at worst), sign-off and release passed
+   * - 1 and 2
+     - signoff-9, on A0 of the register-port and reset mend (signoff-8)
+     - 116 nets, 205 buffers, then 4 nets, 12 buffers
+     - 1 endpoint, then 3 endpoints
+     - 206 and 15, 0, 0
+     - every data net, 20,217 in round 1
+     - no data net over 160 ps (146.9 ps at worst at SS), setup +91.6 ps and hold +2.6 ps at FF, sign-off passed
 
 Figures
 -------
@@ -190,5 +197,6 @@ Budget and equivalence
 
 In signoff-4 the frozen check found 198 cells added over both rounds (limit 592), none removed, resized or moved, and the clock tree, ports, pins, pin order, outline and logic unchanged; ``make check-eco`` found the same 198 cells (1.00% of A0's instances against the 3% limit), no cell moved and every SRAM and clock-tree cell unchanged.
 Round 1 alone (signoff-3) had added 190.
+On A0 of the register-port and reset mend, the rounds of signoff-9 added 221 cells (1.13% of A0's 19,593 instances without fillers and taps), none resized or moved, and ``make check-eco`` passed.
 ``equiv`` proved B0's final netlist equivalent to A0's final netlist (6 of 6 items), and ``rtl`` proved it against the RTL with ``scan_en`` at 0.
 ``make check-eco`` was seen to fail on a copy of a B0 database with one SRAM moved by 1 um and one cell by 3 um, with both faults named.

@@ -433,5 +433,32 @@ Area is standard cells, taps and SRAMs as ``report_design_area`` gives it.
      -
      -
      - w3-cts-3.rst
+   * - signoff-9 B0
+     - B0's two ECO rounds again on signoff-8's A0, with loads that fit in one group halved once (``_04921_`` 191.6 to 48.7 ps) and every data net routed again: 206 and 15 cells added, none resized or moved; ``SIGNOFF PASS`` 29 with ``--record``; 8 of 8 own checks, floorplan check, ECO check and views check
+     - +91.6 (sign-off, func)
+     - 0.0
+     - +2.6 (FF, 10 ps uncertainty)
+     - 0
+     - 0
+     - 62.81% utilization, 2,989.1 of standard cells, 2.3% SLVT, 221 cells added
+     - signoff-9.rst
+   * - signoff-9 grade
+     - the grade's ECO round again: with A0's wires kept it stopped with DRT-1231 on ``u_col_table.m_tag[10]``/SE, then with every data net routed again 24 buffers on 12 nets and 3 hold buffers; ``SIGNOFF PASS`` 28 with ``--record``; 8 of 8 own checks, floorplan check, IR, exception report, views check
+     - +17.0 (sign-off, func)
+     - 0.0
+     - +4.1 (FF, 10 ps uncertainty)
+     - 0
+     - 0
+     - 63.76% utilization, 3,086.7 of standard cells, 1.9% SLVT, 27 cells added
+     - signoff-9.rst
+   * - signoff-9 w3
+     - the derivative from its clock tree on, with 44 branch buffers on 19 nets and two SRAM pads (w3-cts-3); routed in 5 iterations, one ECO round (3 buffers on 2 nets) with every data net routed again; ``SIGNOFF PASS`` 28 with ``--record``; 8 of 8 own checks (worst clock pin 93.4 ps); floorplan check fails at 54.69% start utilization
+     - +22.2 (sign-off, func)
+     - 0.0
+     - +2.9 (FF, 10 ps uncertainty)
+     - 0
+     - 0
+     - 65.64% utilization, 2,801.1 of standard cells, 1.9% SLVT, 3 cells added
+     - signoff-9.rst
 
 place-2 took over the fixes found in place-1 (gain-based buffering, no blockages at legalization, tie cells counted in the outline) and made no decision of its own.

@@ -13,46 +13,45 @@ A 1 GHz speed grade, `whinchat_fbd_1ghz`, is built from its own RTL in `rtl/1ghz
 A three-way derivative, `whinchat_fbd_w3`, is A0's RTL with three ways per table (nine SRAMs, 384 entries a table) on an outline of its own, on B0's guard band; it is not released (see *Three-way derivative*).
 
 The RTL of every design changed at commit 1945a1d: the register port no longer takes a `cfg_req` held through `cfg_rst_n` after its `cfg_ack` as a new request, and the `rst_n` pin holds `m_axis_tvalid` low (see *Register port and event valid in reset*).
-Every design was laid out again from it in run signoff-8, `make signoff` in a clean clone of commit 3e63fca.
-There A0 and the grade passed every sign-off check but the record of their moved figures, `signoff run --record` on the same databases gave `SIGNOFF PASS` and wrote `runs/signoff.csv`, and both pass the project's own checks.
-B0 is rebuilt but not signed off: its first ECO round stopped in the detailed router with DRT-1231 on the new A0 database while it kept A0's wires, and with every data net routed again (commit 18ca758) both rounds routed clean after the run, but one net, `_04921_` with 31 loads, keeps 172.1 ps at FF against 160 ps, and `signoff run` fails its electrical check on it. `make signoff` ended with status 1.
-The derivative fails two sign-off checks and two of the project's own on its clock tree and start utilization (below).
+Every design was laid out again from it in run signoff-8, `make signoff` in a clean clone of commit 3e63fca, where A0 and the grade were signed off.
+Run signoff-9 then rebuilt, in the same clone, what three later changes touched: B0's two ECO rounds (a load split that left a 31-load net at 172.1 ps), the grade's ECO round (every ECO round now routes every data net again), and the derivative from its clock tree on (a level of buffers on wide clock branches).
+A0, B0, the grade and the derivative each give `SIGNOFF PASS` from `signoff run` on their present databases, and all pass the project's own checks, except the derivative's floorplan check, which fails on its start utilization (below).
+These results come from one clone built in two steps, not from one clean `make signoff` of the present commit, which is still to be run.
 
 The outline of A0 is frozen: the floorplan stage takes the core of 128.304 x 79.92 um that 54% starting utilization gave at RTL freeze.
 
 ## Targets and results
 
-Figures are those of `signoff run` and of the project's own checks in run signoff-8 (commit 3e63fca, with the exception report of be41395) on each final database with extracted parasitics.
-B0's figures are of its two ECO rounds on A0 of signoff-8, made in the same clone after the run with every data net routed again.
+Figures are those of `signoff run` and of the project's own checks on each final database with extracted parasitics: A0's from run signoff-8 (commit 3e63fca, with the exception report of be41395), and B0's, the grade's and the derivative's from run signoff-9.
 The grade's limits are those of B0 at a period of 1.0 ns, and the derivative's those of B0 at 1.25 ns.
 
-| target | limit | A0 | B0 (not signed off) | 1 GHz grade | three-way derivative (not released) |
+| target | limit | A0 | B0 | 1 GHz grade | three-way derivative (not released) |
 |---|---|---|---|---|---|
 | throughput | 1 record per cycle | 1.0 (bench `+test=workload`) | 1.0 | 1.0 | 1.0 |
 | latency, equal for every record | at most 9 cycles | 7 in every run | 7 in every run | 8 in every run | 7 in every run |
 | mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 19 of 20 | 30 of 30, 20 of 20 |
 | RTL coverage | 90% of lines and branches | 100% and 100% | the same | 100% and 100% | 100% and 100% |
 | gate-level runs | every run on both netlists | 24 of 24 items (12 runs) | 24 of 24 items | 24 of 24 items | 24 of 24 items |
-| standard cells | planned 17,000, ceiling 34,000, synthesized at most 51,000 | 16,630 synthesized, 19,581 placed | 19,789 placed | 17,564 synthesized, 21,067 placed | 14,925 synthesized (planned 15,000, ceiling 30,000), 18,856 placed |
+| standard cells | planned 17,000, ceiling 34,000, synthesized at most 51,000 | 16,630 synthesized, 19,581 placed | 19,802 placed | 17,564 synthesized, 21,069 placed | 14,925 synthesized (planned 15,000, ceiling 30,000), 18,642 placed |
 | die area | 11,060 to 11,180 um² | 11,172.2 um² | 11,172.2 um² (frozen) | 11,172.2 um² (A0's outline) | 9,042.5 um² (119.61 x 75.6 um, frozen) |
-| starting utilization | 54% | 54.13% (`make check-floorplan`) | as A0 | 55.02% (planned 55% in A0's outline) | **54.69%, over the check's 0.5% (`make w3-check-floorplan`), open** |
-| setup slack at SS, func | 0 ps or better | +76.9 ps | +88.3 ps | +10.7 ps at 1.0 ns | +7.6 ps |
-| hold slack at FF, func and shift | 0 ps or better | +6.1 ps at 5 ps uncertainty | +2.6 ps at 10 ps uncertainty | +3.5 ps at 10 ps uncertainty | +5.3 ps at 10 ps uncertainty |
-| data-net transition, every corner and mode | 250 ps (A0), 160 ps (B0) | 220.6 ps at FF | **172.1 ps at FF on the loads of net _04921_, 10 pins over 160 ps, open** | 153.5 ps at FF (limit 160 ps) | 139.6 ps at SS (B0 preview, limit 160 ps) |
-| clock-net transition, every corner and mode | at most 100 ps | 87.2 ps at SS (`make checks`) | 87.4 ps at SS | 88.4 ps at SS | **172.4 ps at SS, 19 pins over (`make w3-checks`), and 7 pins over sign-off's 160 ps, open** |
-| register clock slew at TT | at most 60 ps | 34.5 ps | 34.6 ps | 28.4 ps | **152.2 ps, open** |
-| port register skew at SS | at most 62.5 ps | 27.4 ps | 27.4 ps | 19.0 ps (limit 50 ps) | 40.3 ps |
-| SRAM clock lead at SS | about 60 ps | 67.9 to 76.3 ps (`make checks`) | 70.2 to 77.8 ps (tree frozen) | 58.1 to 62.9 ps (`make 1ghz-checks`) | 63.5 to 74.8 ps (`make w3-checks`) |
+| starting utilization | 54% | 54.13% (`make check-floorplan`) | as A0 | 55.02% (planned 55% in A0's outline) | **54.69%, over the check's 0.5% (`make w3-check-floorplan`), open (synth-3)** |
+| setup slack at SS, func | 0 ps or better | +76.9 ps | +91.6 ps | +17.0 ps at 1.0 ns | +22.2 ps |
+| hold slack at FF, func and shift | 0 ps or better | +6.1 ps at 5 ps uncertainty | +2.6 ps at 10 ps uncertainty | +4.1 ps at 10 ps uncertainty | +2.9 ps at 10 ps uncertainty |
+| data-net transition, every corner and mode | 250 ps (A0), 160 ps (B0) | 220.6 ps at FF | 146.9 ps at SS | 147.2 ps at SS (limit 160 ps) | 146.0 ps at FF (limit 160 ps) |
+| clock-net transition, every corner and mode | at most 100 ps | 87.2 ps at SS (`make checks`) | 87.6 ps at SS | 86.2 ps at SS | 93.4 ps at SS (`make w3-checks`) |
+| register clock slew at TT | at most 60 ps | 34.5 ps | 33.4 ps | 27.1 ps | 46.7 ps |
+| port register skew at SS | at most 62.5 ps | 27.4 ps | 27.3 ps | 19.4 ps (limit 50 ps) | 26.3 ps |
+| SRAM clock lead at SS | about 60 ps | 67.9 to 76.3 ps (`make checks`) | 69.4 to 78.3 ps (tree frozen) | 58.5 to 64.5 ps (`make 1ghz-checks`) | 51.4 to 57.8 ps (`make w3-checks`) |
 | routing, DRC and LVS | no violation | 0 | 0 | 0 | 0 |
 | static IR drop | at most 2% per rail | 1.08% at 2.5 mW per SRAM (an estimate) | 1.08% | 1.34% at 3.125 mW per SRAM (an estimate) | 1.07% at 2.5 mW per SRAM (an estimate) |
-| power on the bench workload at TT | none | 89.6 mW (an estimate, as above) | 89.7 mW | 113.0 mW (an estimate) | 68.7 mW (an estimate) |
-| SLVT share | at most 25% of cells | 2.3% (`make checks`) | 2.3% | 1.9% | 2.0% |
-| hold-buffer area | under 8% of cell area | 1.89% (`make checks`) | 1.87% | 2.94% | 4.47% |
-| utilization, final | at most 70% | 62.25% (`make checks`) | 62.77% | 63.75% | 65.75% |
-| ECO cells added | at most 3% of A0's instances | | 198 (190 in round 1, 8 in round 2) | 208 (200 in round 1, 8 in round 2; 1.06%) | 2 in its own ECO round |
-| ECO cells resized or moved | at most 5%, none by more than 2 um | | 0 (`make check-eco`) | 0 (`make check-eco`) | 2 resized (setup), 0 moved |
-| clock tree and SRAMs | frozen | | unchanged (`make check-eco`) | unchanged (`make check-eco`) | kept in its ECO |
-| equivalence to A0's final netlist | proved | | 6 of 6 items | 6 of 6 items | to its own synthesized netlist: 6 of 6 items |
+| power on the bench workload at TT | none | 89.6 mW (an estimate, as above) | 89.7 mW | 113.0 mW (an estimate) | 68.8 mW (an estimate) |
+| SLVT share | at most 25% of cells | 2.3% (`make checks`) | 2.3% | 1.9% | 1.9% |
+| hold-buffer area | under 8% of cell area | 1.89% (`make checks`) | 1.86% | 2.94% | 3.89% |
+| utilization, final | at most 70% | 62.25% (`make checks`) | 62.81% | 63.76% | 65.64% |
+| ECO cells added | at most 3% of A0's instances | | 221 (206 in round 1, 15 in round 2; 1.13%) | 27 in its own ECO round | 3 in its own ECO round |
+| ECO cells resized or moved | at most 5%, none by more than 2 um | | 0 (`make check-eco`) | 0 | 0 |
+| clock tree and SRAMs | frozen | | unchanged (`make check-eco`) | kept in its ECO | kept in its ECO |
+| equivalence to A0's final netlist | proved | | 6 of 6 items | to its own synthesized netlist: 6 of 6 items | to its own synthesized netlist: 6 of 6 items |
 | lock | the project's limits equal the locked ones | passed | passed | passed | passed |
 
 ## Register port and event valid in reset
@@ -62,7 +61,7 @@ Two defects of the RTL, present in every design, were mended at commit 1945a1d, 
 - The register port took a `cfg_req` still held after `cfg_ack` through a `cfg_rst_n` reset as a new request, because the reset cleared `cfg_ack`, so the access was performed twice and its acknowledge went to the next access. A flip-flop `req_acked` of `fbd_cfg_port` now follows `cfg_ack` while `cfg_req` is held, has no reset, and keeps the port from accepting; it clears at the first edge that samples `cfg_req` low. The interface document's *Register port*, *Resets* and *Where requests meet* give the outcome.
 - `m_axis_tvalid` stayed high with events in flight for two `clk` edges of a `rst_n` reset (three in the grade), because only the synchronized reset cleared its flip-flop. The port is now that flip-flop (`o_valid`) AND the `rst_n` pin. The functional crossing bound of the reset inputs times the path, 750 ps with the 500 ps output budget (500 ps in the grade); the routed path takes 165 ps from pin to port at SS in A0 (signoff-8). In shift the constraints hold `rst_n` at 1.
 - The locked testbench's register master can keep `cfg_req` after `cfg_ack` through `cfg_rst_n` (bit 53 of an access line). The reference model follows both mends, and the runs `rst_cfg` and `rst_clk` of all three vector sets gained the sequences that fail on the RTL before the mend and pass after it: nine accesses held 7 to 12 cycles through a minimum-length `cfg_rst_n` at each phase, and `rst_n` falling at ten points of a stream of one record a cycle (`tests/cases/README.rst`). They are extensions of existing runs because the sign-off's design check allows twelve runs.
-- B0's ECO rounds now route every data net again and keep only the clock wires (`ECO_REROUTE_ALL`, `doc/eco.rst`), because with A0's wires kept the router stopped with DRT-1231 on the new A0; the grade's and the derivative's rounds are unchanged. No ECO or metal-change script became unused, since every design was laid out again.
+- Every ECO round now routes every data net again and keeps only the clock wires (`ECO_REROUTE_ALL`, `doc/eco.rst`), because with A0's wires kept the router stopped with DRT-1231, in B0's first round on the new A0 (signoff-8) and in the grade's round (signoff-9). The ECO's load split also halves loads that all fit in one group, which B0's net `_04921_` needed (signoff-9). No ECO or metal-change script became unused, since every design was laid out again.
 
 ## 1 GHz speed grade
 
@@ -72,24 +71,24 @@ It was released with A0 and B0 in release 1.3 (signoff-7) and laid out again fro
 - RTL: the six units that change are copies in `rtl/1ghz/` listed by `design_1ghz.json` beside the unchanged units of `rtl/`. Stage K between I1 and X holds the keys, the hashed sets and the count of twelve 12-bit ingress groups, so the latency is 8 cycles; drain slots and the seed switch act at K; the hit on the way forwarded from M comes from the registered key flag, and the hit is the last select of the merge; counters count in two 16-bit halves; each unit takes its reset from a register of its own, which moves every `rst_n` time one edge later; the fail stream's port flip-flops are on the free clock (bench-3, 1ghz-trial-2). The visible differences are in the interface document's section *1 GHz speed grade* and the integration notes.
 - Verification: the reference model's grade option writes `tests/cases/1000ps` with the cases of review rows G1, G4, G5 and G6, and the grade's bench, gating testbench, mutants and coverage run in CI beside A0's (bench-3).
 - Layout: placement with 50 ps of setup margin (1ghz-trial-2), the clock tree (1ghz-cts-1), routing without overflow or DRC (1ghz-route-1), and one round of the ECO script, which swapped the threshold voltage of 16 cells for the last 1.7 ps of setup and buffered 11 nets that routing took over 140 ps (1ghz-signoff-1).
-- Sign-off in signoff-8: the ECO round buffered 12 nets with 22 buffers and added 3 hold buffers; `signoff run` passed every check but the record, whose exception count had moved, and again with `--record` gave `SIGNOFF PASS` (28 checks); the project's checks, the floorplan check with A0's die box, the flow's IR drop (1.66% on VDD at 3.125 mW per SRAM), the exception report (after commit be41395) and the views check passed. Setup is +10.7 ps at SS and hold +3.5 ps at FF.
+- Sign-off in signoff-8: the ECO round buffered 12 nets with 22 buffers and added 3 hold buffers; `signoff run` passed every check but the record, whose exception count had moved, and again with `--record` gave `SIGNOFF PASS` (28 checks).
+- Sign-off in signoff-9: the ECO round was made again with the present load split and every data net routed again; it buffered 12 nets with 24 buffers and added 3 hold buffers. `signoff run --record` gave `SIGNOFF PASS` (28 checks), and the project's checks, the floorplan check with A0's die box, the flow's IR drop (1.66% on VDD at 3.125 mW per SRAM), the exception report and the views check passed. Setup is +17.0 ps at SS and hold +4.1 ps at FF.
 
 ## Three-way derivative
 
 The derivative `whinchat_fbd_w3` is A0 with `WAYS` = 3: the same function, ports, clocks, modes, pin sides, pipeline and latency of 7 cycles, with 384 entries in each table, nine SRAMs, and an ID register that reads 0x46424403.
 It is built from A0's RTL through the same stages to GDS on an outline of its own, with the grade's closing sequence, and signed off on B0's guard band with its own configuration and locked limits (`signoff/whinchat_fbd_w3.toml`).
-It is not released: its die area joins its locked limits first, and checks fail on its present layout (below).
+It is not released: its die area joins its locked limits first, and its floorplan check fails on its start utilization (below).
 
 - RTL: `rtl/w3/whinchat_fbd.v` (A0's top with `WAYS` = 3 as its default) and `rtl/w3/fbd_regs.v` (the ID value), listed by `design_w3.json` beside A0's unchanged units; A0's and the grade's synthesized netlists were made again and equal signoff-7's apart from the checkout path. The visible differences are in the interface document's section *Three-way derivative*.
 - Verification: the reference model takes the way count (`model/gen_cases.py --ways 3`) and writes `tests/cases/w3`, with a full three-way set overflowing on a new key, drains of ways 0 to 2, and the ID read. All twelve runs pass on the derivative's RTL and its netlists, mutants 30 of 30 and 20 of 20, coverage 100%, and the bench, mutants and coverage run in CI beside A0's and the grade's. CI also places the derivative beside A0 and runs its floorplan and outline checks and `signoff run --early` on it.
 - Layout: outline derived from the first synthesis (14,316 cells) and frozen at a core of 115.29 x 71.28 um; A0's table columns with ways 0 and 1 facing at the north edge and way 2 under one of them (w3-trial-1); the clock tree (w3-cts-1); routing without overflow or DRC (w3-route-1); one round of the ECO script, which buffered the 8 nets over 140 ps with 12 buffers (w3-signoff-1).
-- Sign-off: on the RTL before the mend, `SIGNOFF PASS` with 28 checks passed on the ECO round's database (w3-signoff-1). On the mended RTL, laid out again in signoff-8, the ECO round buffered 2 nets with 1 buffer and resized 2 cells for setup, and `signoff run` fails the electrical and clocks checks on the clock tree (below); setup is +7.6 ps at SS and hold +5.3 ps at FF, and its figures are recorded in `runs/signoff.csv`. The outline check, the IR drop (1.32% in the flow), the exception report and the views check passed.
+- Sign-off: on the RTL before the mend, `SIGNOFF PASS` with 28 checks passed on the ECO round's database (w3-signoff-1). On the mended RTL, laid out again in signoff-8, `signoff run` failed the electrical and clocks checks on the clock tree: the registers behind the row table's stage C gate lie on both sides of the stacked SRAM columns, and the moved leaf buffers left one net reaching across the core (172.4 ps at a leaf input). The clock-tree stage now gives such branch nets a level of buffers (w3-cts-3), and in signoff-9 the derivative, rebuilt from its clock tree, gave `SIGNOFF PASS` with 28 checks: setup +22.2 ps at SS, hold +2.9 ps at FF, worst clock pin 93.4 ps at SS and register clock slew 46.7 ps at TT. Its ECO round buffered 2 nets with 3 buffers. The project's checks, the outline check, the IR drop (1.32% in the flow), the exception report and the views check passed.
 
 Open for the derivative:
 
-- The clock tree of the stage C branches fails: the project's clock-net transition check finds 19 pins over 100 ps, the worst 172.4 ps at SS at `clkbuf_3_0_0_u_row_table.c_clock_split/A`, and sign-off's electrical check 7 pins over 160 ps and its clocks check a register clock slew of 152.2 ps at TT (limit 60 ps) on the same branch (signoff-8). The cause is the one of w3-signoff-1 (149.0 ps on 13 pins there): the clock-tree stage's leaf moves spread a branch across the stacked SRAM columns. One fix was tried and withdrawn (w3-cts-2). The misses stand in `signoff/pending`, and `make w3-signoff` ends with status 1.
-- Synthesis of the mended RTL gives 14,925 cells against the 14,316 from which the frozen outline was derived, so the start utilization is 54.69% and the floorplan check's 54.0% +/- 0.5% fails (signoff-8). CI's placement of the derivative passes that check only as the miss listed in `signoff/pending` (`scripts/listed_miss.py`, which fails on any other failed item, a missing row or a missing verdict).
-- Setup is +7.6 ps at SS after the ECO round, which resized 2 cells for it; the synchronized reset into the O clock gate was the thinnest path in w3-route-1 (+16.2 ps).
+- Synthesis of the mended RTL gives 14,925 cells against the 14,316 from which the frozen outline was derived, so the start utilization is 54.69% and the floorplan check's 54.0% +/- 0.5% fails, and `make w3-signoff` ends with status 1. The RTL change adds one flip-flop and four gates to what ABC maps; the order of the cells alone moves ABC's result by about 3%, and 14,316 was a low result (synth-3). The outline is kept as the derivative's footprint, and the miss stands in `signoff/pending`. CI's placement of the derivative passes that check only as the miss listed there (`scripts/listed_miss.py`, which fails on any other failed item, a missing row or a missing verdict).
+- The worst clock pin is on the SRAM branch, 93.4 ps at SS against the 100 ps of the project's check (signoff-9).
 - Its die area (9,042.5 um²) is not yet one of its locked limits, and `make release` does not cover it.
 
 ## Release 1.3
