@@ -88,7 +88,8 @@ The block is handed off in two revisions.
 A0 is the routed result of the flow.
 B0 is A0 with the buffers of an engineering change order, made on A0's routed database (:doc:`eco`).
 In run signoff-4 the ECO added 198 buffers, 191 for data-net transition and 7 for hold, and resized or moved no cell.
-That B0 is of the RTL before the register-port and reset mend. The B0 of the present RTL (run signoff-8) added 208 cells and fails sign-off on one data net at 172.1 ps, so it is not yet handed off.
+That B0 is of the RTL before the register-port and reset mend.
+The B0 of the present RTL (run signoff-9) added 221 cells, 217 for data-net transition and 4 for hold, resized or moved none, and is signed off.
 The outline, ports, pins, clock tree and SRAMs of the two revisions are the same.
 In that run the two abstract LEFs were identical, and the timing models had the same arcs, with their own values and pin capacitances and 50.6 um\ :sup:`2` more area in B0.
 Each revision is signed off with its own constraints, and its views go into a folder of their own.
@@ -208,7 +209,7 @@ The port budgets are the same in nanoseconds as A0's, and the hold uncertainty a
 The drain and seed rules move from stage X to stage K as the interface document's section *1 GHz speed grade* gives, and a driver that counts edges from a register access must use those counts.
 The port flip-flops of the fail stream are on the free ``clk`` in the grade, so the block draws clock power on every cycle, with or without traffic.
 In run signoff-8 the mean ``clk`` arrival at the grade's registers was 272.3 ps at SS, 199.3 ps at TT and 158.4 ps at FF, and the ``cfg_clk`` arrival 81.5 ps at SS.
-``make 1ghz-views`` writes the grade's views into ``build/views/1ghz/`` with the files of the table above, and ``make 1ghz-views-check`` read them back within 1.1 ps of the grade's sign-off slacks in signoff-8.
+``make 1ghz-views`` writes the grade's views into ``build/views/1ghz/`` with the files of the table above, and ``make 1ghz-views-check`` read them back within 1.2 ps of the grade's sign-off slacks in signoff-9.
 
 Three-way derivative
 --------------------

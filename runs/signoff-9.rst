@@ -8,7 +8,7 @@ signoff-9 rebuilt in the clone of signoff-8 the stages whose inputs changed sinc
 - The grade's ECO round, for the same change to the script. With A0's wires kept it stopped in the router, so every round now routes every data net again (commit 206b1fd).
 - The derivative from its clock tree on, with the level of branch buffers of w3-cts-3 (commit ddeda0f), and its ECO round with every data net routed again.
 
-A0's database is signoff-8's.
+A0's database is signoff-8's; ``signoff run`` on it again at commit 10d76cb, with the record compared, gave ``SIGNOFF PASS`` with 29 checks.
 The clock-tree script changed for all designs, but run again on signoff-8's placed databases it wrote A0's and the grade's clock-tree databases byte for byte as before (w3-cts-3), so their later stages were kept, with their dates moved forward so that make would not rebuild them.
 The same was done for B0's first round after a change to a comment of the ECO script.
 This is therefore not one clean ``make signoff``; that run is still to be made.

@@ -15,7 +15,7 @@ A three-way derivative, `whinchat_fbd_w3`, is A0's RTL with three ways per table
 The RTL of every design changed at commit 1945a1d: the register port no longer takes a `cfg_req` held through `cfg_rst_n` after its `cfg_ack` as a new request, and the `rst_n` pin holds `m_axis_tvalid` low (see *Register port and event valid in reset*).
 Every design was laid out again from it in run signoff-8, `make signoff` in a clean clone of commit 3e63fca, where A0 and the grade were signed off.
 Run signoff-9 then rebuilt, in the same clone, what three later changes touched: B0's two ECO rounds (a load split that left a 31-load net at 172.1 ps), the grade's ECO round (every ECO round now routes every data net again), and the derivative from its clock tree on (a level of buffers on wide clock branches).
-A0, B0, the grade and the derivative each give `SIGNOFF PASS` from `signoff run` on their present databases, and all pass the project's own checks, except the derivative's floorplan check, which fails on its start utilization (below).
+A0, B0, the grade and the derivative each give `SIGNOFF PASS` from `signoff run` on their present databases (A0's run again at commit 10d76cb, with the record of `runs/signoff.csv` compared), and all pass the project's own checks, except the derivative's floorplan check, which fails on its start utilization (below).
 These results come from one clone built in two steps, not from one clean `make signoff` of the present commit, which is still to be run.
 
 The outline of A0 is frozen: the floorplan stage takes the core of 128.304 x 79.92 um that 54% starting utilization gave at RTL freeze.
