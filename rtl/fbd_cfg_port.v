@@ -36,8 +36,9 @@ module fbd_cfg_port (
         req_acked <= cfg_req & (req_acked | cfg_ack);
     end
 
-    // the port is idle with xreq low and no acknowledged request held
-    wire accept = ~cfg_rst & cfg_req & ~xreq & ~req_acked & ~ack_seen;
+    // the port is idle with xreq low and no acknowledged request held. req_acked is loaded only at the
+    // edge after cfg_ack rises, so cfg_ack itself blocks that edge: a rst_n reset can clear ack_seen by then
+    wire accept = ~cfg_rst & cfg_req & ~xreq & ~cfg_ack & ~req_acked & ~ack_seen;
 
     always @(posedge cfg_clk) begin
         if (cfg_rst) begin
