@@ -706,10 +706,11 @@ class FbdModel:
             self.xreq = 0
             return
 
-        # the flag takes the place of a cfg_ack term, so that a request held through cfg_rst is not taken again
-        accept = self.m_req and not req_acked_before and not ack_s2_before
+        # only an idle port accepts, so the edge after cfg_ack rises takes nothing even when a rst_n reset
+        # has already cleared the crossed acknowledge. req_acked does the same for a request held through
+        # cfg_rst, which clears cfg_ack
         if self.port == "idle":
-            if accept:
+            if self.m_req and not req_acked_before and not ack_s2_before:
                 self.h_we = self.m_we
                 self.h_addr = self.m_addr
                 self.h_wdata = self.m_wdata
@@ -729,8 +730,6 @@ class FbdModel:
                 self.port = "acked"
                 self.log.append(("ack", m))
         elif self.port == "acked":
-            if accept:
-                raise RuntimeError("request accepted with cfg_ack high at cfg_clk edge %d" % m)
             if not self.m_req:
                 self.cfg_ack = 0
                 self.port = "idle"

@@ -1144,6 +1144,9 @@ def case_rst_clk():
     if GRADE:
         reset_under_valid(case)
     stream_reset_sequence(case)
+    for offset in PHASES:
+        case.restart(phase(offset))
+        acked_reset_sequence(case)
     return case, "rst_n against register transfers, traffic, drains and a stream of events, at every cfg_clk phase"
 
 
@@ -1215,6 +1218,103 @@ def rst_clk_sequence(case):
     populate(case, 50, rng)
     case.read_all()
     case.drain(7, 0)
+
+
+def acked_reset_positions(case, c):
+    """clk edges that first sample rst_n low after cfg_clk edge c + 1 and clear the clk side before c + 2."""
+    m = case.m
+    sampled = m.cfg_time(c + 1)
+    k = sampled // m.clk_ps
+    while m.clk_time(k) - m.clk_ps // 2 <= sampled:
+        k += 1
+    positions = []
+    while m.clk_time(k + m.reset_stages) < m.cfg_time(c + 2):
+        positions.append(k)
+        k += 1
+    return positions
+
+
+def acked_reset_sequence(case):
+    """rst_n clearing the clk acknowledge after exactly one cfg_clk edge has sampled it.
+
+    cfg_ack rises for the access, and the master still drives cfg_req high at the next edges, where
+    the crossed acknowledge is already low.  The port must not take the request again.
+    """
+    m = case.m
+    per = case.per_cfg
+    case.sync()
+    count = len(acked_reset_positions(case, case.cfg_after(case.cursor)))
+    if count < 2:
+        raise RuntimeError("%s: %d rst_n positions between two cfg_clk edges" % (case.name, count))
+
+    # each position with a read and a write at the minimum length, then one of them longer
+    trials = []
+    for position in range(count):
+        longer = (5, per + 1, 4 * per + 3)[position % 3]
+        trials += [(position, 0, fm.RESET_MIN_EDGES), (position, 1, fm.RESET_MIN_EDGES),
+                   (position, position % 2, longer)]
+    for trial, (position, we, length) in enumerate(trials):
+        hold = 1 + trial % 4
+        value = 0x01000000 * (trial % 32) | (0x00121314 + 0x00010101 * position)
+        case.sync()
+        case.gap(4)
+        case.write(REG_THRESH, value)
+        case.sync()
+        if we:
+            access, edge = case.exact(1, REG_AGGRESSOR, 0x80 | trial, hold=hold)
+        else:
+            access, edge = case.exact(0, REG_THRESH, hold=hold)
+        c = access.start
+        positions = acked_reset_positions(case, c)
+        if len(positions) != count:
+            raise RuntimeError("%s: %d rst_n positions after cfg_clk edge %d, %d before"
+                               % (case.name, len(positions), c + 1, count))
+        k = positions[position]
+        fall = m.clk_time(k) - m.clk_ps // 2
+        if not m.cfg_time(c + 1) < fall < m.cfg_time(c + 2):
+            raise RuntimeError("%s: rst_n falls at %d ps, outside cfg_clk edges %d and %d"
+                               % (case.name, fall, c + 1, c + 2))
+        end = case.rst_pulse(k, length)
+
+        # acknowledge sampled at c + 1 alone, cfg_req high at c + 4
+        m.run_cfg(c + 1)
+        if access.accepted != [c] or access.performed != [edge] or (m.ack_s1, m.ack_s2) != (1, 0):
+            raise RuntimeError("%s: access accepted at %s, performed at %s, acknowledge sampled %d%d at %d"
+                               % (case.name, access.accepted, access.performed, m.ack_s1, m.ack_s2, c + 1))
+        m.run_cfg(c + 2)
+        if m.ack_s1:
+            raise RuntimeError("%s: rst_n from %d leaves the acknowledge at cfg_clk edge %d"
+                               % (case.name, k, c + 2))
+        m.run_cfg(c + 4)
+        if access.acked != [c + 3] or m.ack_s2 or not m.cfg_drive[c + 4][0]:
+            raise RuntimeError("%s: cfg_ack at %s, crossed acknowledge %d, cfg_req %d at %d"
+                               % (case.name, access.acked, m.ack_s2, m.cfg_drive[c + 4][0], c + 4))
+
+        # next access at the first edge that the master allows, performed after the clear
+        m.run_program()
+        start = access.done + 1
+        if we:
+            following = case.write(REG_THRESH, value ^ 0x00FF00FF, start=start, expect=start)
+        else:
+            following = case.read(REG_ID, start=start, expect=start)
+        case.cursor = max(case.cursor, m.cfg_time(start) // m.clk_ps + 1)
+        if we:
+            reads = [(case.read(REG_THRESH), value ^ 0x00FF00FF), (case.read(REG_AGGRESSOR), 0)]
+        else:
+            reads = [(following, m.id_value), (case.read(REG_THRESH), fm.THRESH_RESET)]
+        m.run_program()
+        if len(access.accepted) != 1 or len(access.performed) != 1:
+            raise RuntimeError("%s: held access accepted at %s, performed at %s"
+                               % (case.name, access.accepted, access.performed))
+        if not we and access.rdata != value:
+            raise RuntimeError("%s: read before rst_n returns %s" % (case.name, access.rdata))
+        if len(following.performed) != 1 or following.performed[0] <= end + case.clear_end:
+            raise RuntimeError("%s: next access performed at %s, clear ends at %d"
+                               % (case.name, following.performed, end + case.clear_end))
+        for read, expected in reads:
+            if read.rdata != expected:
+                raise RuntimeError("%s: read of %04x returns %s" % (case.name, read.addr, read.rdata))
+        case.settle()
 
 
 def case_rst_cfg():
