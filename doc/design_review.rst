@@ -78,7 +78,7 @@ The last column names the testbench run (``+test=NAME``) or the flow run that sh
      - serious
      - A ``clk`` reset clears the acknowledge while ``cfg_req`` is still high. ``cfg_ack`` falls early, and after the clear the access runs again, so a drain that nobody asked for erases new entries.
      - The cfg side withdraws its request when the acknowledge arrives, holds ``cfg_ack`` until ``cfg_req`` falls, and sends the next request only after the crossed acknowledge is low.
-     - ``rst_clk``: ``rst_n`` after ``cfg_ack`` rose, with ``cfg_req`` high
+     - ``rst_clk``: ``rst_n`` after ``cfg_ack`` rose, with ``cfg_req`` high, and ``rst_n`` clearing the acknowledge between the two synchronizer samples of a performed access, with ``cfg_req`` held at the edges after ``cfg_ack`` rises
    * - R14
      - moderate
      - A drain slot directly behind a record that took an entry over its threshold reads the entry before its new class is computed, so the drain event reports the old class.

@@ -440,6 +440,8 @@ Let *k* be the first edge of the domain's clock that samples its reset low, and 
 
 A ``rst_n`` reset clears the pipeline, the tables (through the clear), the registers, the counters, both seed copies, any drain, and the ``clk`` side of the handshake.
 Events of records in flight are lost.
+The ``clk`` acknowledge can therefore fall while its crossing is under way, so the crossed acknowledge may be low again at the edge after ``cfg_ack`` rises.
+The port is still not idle there, and a ``cfg_req`` that the master holds at that edge is not taken as a new request.
 ``m_axis_tvalid`` is the output flip-flop gated by the ``rst_n`` pin, and the constraints bound that path at 750 ps (the crossing bound less the 500 ps output budget).
 The receiver therefore samples it 0 at every edge from *k* + 1 on while ``rst_n`` is low, and at *k* when ``rst_n`` falls early enough in the cycle before *k* for the path and the budget.
 After ``rst_n`` rises it stays 0 until the first record accepted after the clear reaches the output.

@@ -460,5 +460,41 @@ Area is standard cells, taps and SRAMs as ``report_design_area`` gives it.
      - 0
      - 65.64% utilization, 2,801.1 of standard cells, 1.9% SLVT, 3 cells added
      - signoff-9.rst
+   * - signoff-10 A0
+     - clean ``make signoff`` of e097c07: A0 routed to 0 violations in 36 minutes; ``SIGNOFF PASS`` with ``--record`` (the synthesized count had moved by over 2%); 8 of 8 own checks, floorplan check
+     - +59.9 (sign-off, func)
+     - 0.0
+     - +1.0 (FF, 5 ps uncertainty)
+     - 0
+     - 0
+     - 62.08% utilization, 2,914.4 of standard cells, 2.3% SLVT
+     - signoff-10.rst
+   * - signoff-10 B0
+     - two ECO rounds, 249 and 18 cells; one net (``_12370_``) raised from 137.9 to 165.9 ps by round 2's routing; ``SIGNOFF FAIL`` on electrical and record; B0 preview fails, ECO check passes
+     - +117.0 (sign-off, func)
+     - 0.0
+     - +3.1 (FF, 10 ps uncertainty)
+     - 0
+     - 0
+     - 62.72% utilization, 2,979.9 of standard cells, 267 cells added
+     - signoff-10.rst
+   * - signoff-10 grade
+     - the grade from synthesis; ECO round of 29 cells; ``SIGNOFF PASS`` 29 with the record compared; own checks, floorplan, IR, exceptions and views checks pass
+     - +27.0 (sign-off, func)
+     - 0.0
+     - +8.0 (FF, 10 ps uncertainty)
+     - 0
+     - 0
+     - 64.00% utilization, 3,111.5 of standard cells, 1.7% SLVT
+     - signoff-10.rst
+   * - signoff-10 w3
+     - the derivative from synthesis; one clock net of 20 leaf buffers over 27 x 18 um at 146.9 ps (own clock-net check fails); ``SIGNOFF FAIL`` on record only; floorplan check fails at 54.56%
+     - +28.6 (sign-off, func)
+     - 0.0
+     - +3.8 (FF, 10 ps uncertainty)
+     - 0
+     - 0
+     - 65.68% utilization, 2,804.4 of standard cells, 22 cells added
+     - signoff-10.rst
 
 place-2 took over the fixes found in place-1 (gain-based buffering, no blockages at legalization, tie cells counted in the outline) and made no decision of its own.

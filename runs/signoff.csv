@@ -2,20 +2,20 @@ name,figure,value
 whinchat_fbd,bench_cycles,8270
 whinchat_fbd,bench_latency_cycles,7
 whinchat_fbd,bench_records_per_cycle,1
-whinchat_fbd,cell_area_um2,2931.91
+whinchat_fbd,cell_area_um2,2914.35
 whinchat_fbd,core_area_um2,10254.1
 whinchat_fbd,die_area_um2,11172.2
 whinchat_fbd,excepted_endpoints,1432
 whinchat_fbd,exceptions,15
-whinchat_fbd,hold_slack_ns,0.006148
+whinchat_fbd,hold_slack_ns,0.00098
 whinchat_fbd,latency_spread_cycles,0
 whinchat_fbd,max_delays_ns,1.25
 whinchat_fbd,period_ns,1.25
-whinchat_fbd,power_mw,89.6294
-whinchat_fbd,setup_slack_ns,0.076936
-whinchat_fbd,synth_cells,16630
+whinchat_fbd,power_mw,89.6223
+whinchat_fbd,setup_slack_ns,0.059902
+whinchat_fbd,synth_cells,16254
 whinchat_fbd,timed_endpoints,9745
-whinchat_fbd,wire_length_um,245153
+whinchat_fbd,wire_length_um,246644
 whinchat_fbd_1ghz,bench_cycles,8446
 whinchat_fbd_1ghz,bench_latency_cycles,8
 whinchat_fbd_1ghz,bench_records_per_cycle,1

@@ -12,17 +12,18 @@ A0 is closed on the base figures of the specification and B0 is A0 after a hold 
 A 1 GHz speed grade, `whinchat_fbd_1ghz`, is built from its own RTL in `rtl/1ghz/` (stage K added, latency 8) through the same flow to GDS on A0's outline, pins and SRAM placement, and signed off on the database of its ECO stage.
 A three-way derivative, `whinchat_fbd_w3`, is A0's RTL with three ways per table (nine SRAMs, 384 entries a table) on an outline of its own, on B0's guard band; it is not released (see *Three-way derivative*).
 
-The RTL of every design changed at commit 1945a1d: the register port no longer takes a `cfg_req` held through `cfg_rst_n` after its `cfg_ack` as a new request, and the `rst_n` pin holds `m_axis_tvalid` low (see *Register port and event valid in reset*).
-Every design was laid out again from it in run signoff-8, `make signoff` in a clean clone of commit 3e63fca, where A0 and the grade were signed off.
-Run signoff-9 then rebuilt, in the same clone, what three later changes touched: B0's two ECO rounds (a load split that left a 31-load net at 172.1 ps), the grade's ECO round (every ECO round now routes every data net again), and the derivative from its clock tree on (a level of buffers on wide clock branches).
-A0, B0, the grade and the derivative each give `SIGNOFF PASS` from `signoff run` on their present databases (A0's run again at commit 10d76cb, with the record of `runs/signoff.csv` compared), and all pass the project's own checks, except the derivative's floorplan check, which fails on its start utilization (below).
-These results come from one clone built in two steps, not from one clean `make signoff` of the present commit, which is still to be run.
+The RTL of every design changed at commit 1945a1d and again at commit e097c07: the register port takes no held `cfg_req` as a new request after its `cfg_ack`, through either reset, and the `rst_n` pin holds `m_axis_tvalid` low (see *Register port and event valid in reset*).
+Every design was laid out again from e097c07 in run signoff-10, one clean `make signoff` in a fresh clone (the vectors of 0644df3, which change no layout input, were taken in before the first `signoff run`).
+A0 and the 1 GHz grade are signed off there: `SIGNOFF PASS` for both (A0's run with `--record`, since its synthesized cell count had moved by more than 2%), with all of the project's own checks passing.
+B0 and the derivative are not signed off on the present RTL.
+B0 fails the electrical check on one net at 165.9 ps against 160 ps, and the derivative fails the project's clock-net transition check on one clock net at 146.9 ps against 100 ps and its floorplan check on start utilization (signoff-10, *Open* below).
+Their signed-off databases of signoff-9 are of the RTL before e097c07, which accepts a held request twice after a `rst_n` reset.
 
 The outline of A0 is frozen: the floorplan stage takes the core of 128.304 x 79.92 um that 54% starting utilization gave at RTL freeze.
 
 ## Targets and results
 
-Figures are those of `signoff run` and of the project's own checks on each final database with extracted parasitics: A0's from run signoff-8 (commit 3e63fca, with the exception report of be41395), and B0's, the grade's and the derivative's from run signoff-9.
+Figures are those of `signoff run` and of the project's own checks on each final database with extracted parasitics, all from run signoff-10 (commit e097c07 with the vectors of 0644df3). B0's and the derivative's columns are of databases that fail sign-off.
 The grade's limits are those of B0 at a period of 1.0 ns, and the derivative's those of B0 at 1.25 ns.
 
 | target | limit | A0 | B0 | 1 GHz grade | three-way derivative (not released) |
@@ -32,36 +33,38 @@ The grade's limits are those of B0 at a period of 1.0 ns, and the derivative's t
 | mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 19 of 20 | 30 of 30, 20 of 20 |
 | RTL coverage | 90% of lines and branches | 100% and 100% | the same | 100% and 100% | 100% and 100% |
 | gate-level runs | every run on both netlists | 24 of 24 items (12 runs) | 24 of 24 items | 24 of 24 items | 24 of 24 items |
-| standard cells | planned 17,000, ceiling 34,000, synthesized at most 51,000 | 16,630 synthesized, 19,581 placed | 19,802 placed | 17,564 synthesized, 21,069 placed | 14,925 synthesized (planned 15,000, ceiling 30,000), 18,642 placed |
+| standard cells | planned 17,000, ceiling 34,000, synthesized at most 51,000 | 16,254 synthesized, 19,362 placed | 19,629 placed | 17,450 synthesized, 21,021 placed | 14,788 synthesized (planned 15,000, ceiling 30,000), 18,547 placed |
 | die area | 11,060 to 11,180 um² | 11,172.2 um² | 11,172.2 um² (frozen) | 11,172.2 um² (A0's outline) | 9,042.5 um² (119.61 x 75.6 um, frozen) |
-| starting utilization | 54% | 54.13% (`make check-floorplan`) | as A0 | 55.02% (planned 55% in A0's outline) | **54.69%, over the check's 0.5% (`make w3-check-floorplan`), open (synth-3)** |
-| setup slack at SS, func | 0 ps or better | +76.9 ps | +91.6 ps | +17.0 ps at 1.0 ns | +22.2 ps |
-| hold slack at FF, func and shift | 0 ps or better | +6.1 ps at 5 ps uncertainty | +2.6 ps at 10 ps uncertainty | +4.1 ps at 10 ps uncertainty | +2.9 ps at 10 ps uncertainty |
-| data-net transition, every corner and mode | 250 ps (A0), 160 ps (B0) | 220.6 ps at FF | 146.9 ps at SS | 147.2 ps at SS (limit 160 ps) | 146.0 ps at FF (limit 160 ps) |
-| clock-net transition, every corner and mode | at most 100 ps | 87.2 ps at SS (`make checks`) | 87.6 ps at SS | 86.2 ps at SS | 93.4 ps at SS (`make w3-checks`) |
-| register clock slew at TT | at most 60 ps | 34.5 ps | 33.4 ps | 27.1 ps | 46.7 ps |
-| port register skew at SS | at most 62.5 ps | 27.4 ps | 27.3 ps | 19.4 ps (limit 50 ps) | 26.3 ps |
-| SRAM clock lead at SS | about 60 ps | 67.9 to 76.3 ps (`make checks`) | 69.4 to 78.3 ps (tree frozen) | 58.5 to 64.5 ps (`make 1ghz-checks`) | 51.4 to 57.8 ps (`make w3-checks`) |
+| starting utilization | 54% | 53.81% (`make check-floorplan`) | as A0 | 55.03% (planned 55% in A0's outline) | **54.56%, over the check's 0.5% (`make w3-check-floorplan`), open** |
+| setup slack at SS, func | 0 ps or better | +59.9 ps | +117.0 ps | +27.0 ps at 1.0 ns | +28.6 ps |
+| hold slack at FF, func and shift | 0 ps or better | +1.0 ps at 5 ps uncertainty | +3.1 ps at 10 ps uncertainty | +8.0 ps at 10 ps uncertainty | +3.8 ps at 10 ps uncertainty |
+| data-net transition, every corner and mode | 250 ps (A0), 160 ps (B0) | 245.7 ps at SS | **165.9 ps at SS, 3 pins over, open** | 136.8 ps at SS (limit 160 ps) | 148.3 ps at FF, a clock leaf input (limit 160 ps) |
+| clock-net transition, every corner and mode | at most 100 ps | 97.1 ps at SS (`make checks`) | 93.0 ps at SS | 73.7 ps at SS | **146.9 ps at SS, 16 pins over (`make w3-checks`), open** |
+| register clock slew at TT | at most 60 ps | 35.1 ps | 35.0 ps | 35.3 ps | 48.3 ps |
+| port register skew at SS | at most 62.5 ps | 14.0 ps | 14.4 ps | 14.5 ps (limit 50 ps) | 18.8 ps |
+| SRAM clock lead at SS | about 60 ps | 42.9 to 57.4 ps (`make checks`) | 43.4 to 58.9 ps (tree frozen) | 63.7 to 74.5 ps (`make 1ghz-checks`) | 63.9 to 71.7 ps (`make w3-checks`) |
 | routing, DRC and LVS | no violation | 0 | 0 | 0 | 0 |
 | static IR drop | at most 2% per rail | 1.08% at 2.5 mW per SRAM (an estimate) | 1.08% | 1.34% at 3.125 mW per SRAM (an estimate) | 1.07% at 2.5 mW per SRAM (an estimate) |
-| power on the bench workload at TT | none | 89.6 mW (an estimate, as above) | 89.7 mW | 113.0 mW (an estimate) | 68.8 mW (an estimate) |
-| SLVT share | at most 25% of cells | 2.3% (`make checks`) | 2.3% | 1.9% | 1.9% |
-| hold-buffer area | under 8% of cell area | 1.89% (`make checks`) | 1.86% | 2.94% | 3.89% |
-| utilization, final | at most 70% | 62.25% (`make checks`) | 62.81% | 63.76% | 65.64% |
-| ECO cells added | at most 3% of A0's instances | | 221 (206 in round 1, 15 in round 2; 1.13%) | 27 in its own ECO round | 3 in its own ECO round |
-| ECO cells resized or moved | at most 5%, none by more than 2 um | | 0 (`make check-eco`) | 0 | 0 |
+| power on the bench workload at TT | none | 89.6 mW (an estimate, as above) | 89.7 mW | 113.1 mW (an estimate) | 68.7 mW (an estimate) |
+| SLVT share | at most 25% of cells | 2.3% (`make checks`) | 2.2% | 1.7% | 2.3% |
+| hold-buffer area | under 8% of cell area | 2.16% (`make checks`) | 2.17% | 3.06% | 3.53% |
+| utilization, final | at most 70% | 62.08% (`make checks`) | 62.72% | 64.00% | 65.68% |
+| ECO cells added | at most 3% of A0's instances | | 267 (249 in round 1, 18 in round 2; 1.38%) | 29 in its own ECO round | 22 in its own ECO round (1 resized) |
+| ECO cells resized or moved | at most 5%, none by more than 2 um | | 0 (`make check-eco`) | 0 | 1 resized, 0 moved |
 | clock tree and SRAMs | frozen | | unchanged (`make check-eco`) | kept in its ECO | kept in its ECO |
 | equivalence to A0's final netlist | proved | | 6 of 6 items | to its own synthesized netlist: 6 of 6 items | to its own synthesized netlist: 6 of 6 items |
 | lock | the project's limits equal the locked ones | passed | passed | passed | passed |
 
 ## Register port and event valid in reset
 
-Two defects of the RTL, present in every design, were mended at commit 1945a1d, with the constraints that the second needs.
+Three defects of the RTL, present in every design, were mended: two at commit 1945a1d, with the constraints that the second needs, and a third, which the first had opened, at commit e097c07.
 
 - The register port took a `cfg_req` still held after `cfg_ack` through a `cfg_rst_n` reset as a new request, because the reset cleared `cfg_ack`, so the access was performed twice and its acknowledge went to the next access. A flip-flop `req_acked` of `fbd_cfg_port` now follows `cfg_ack` while `cfg_req` is held, has no reset, and keeps the port from accepting; it clears at the first edge that samples `cfg_req` low. The interface document's *Register port*, *Resets* and *Where requests meet* give the outcome.
 - `m_axis_tvalid` stayed high with events in flight for two `clk` edges of a `rst_n` reset (three in the grade), because only the synchronized reset cleared its flip-flop. The port is now that flip-flop (`o_valid`) AND the `rst_n` pin. The functional crossing bound of the reset inputs times the path, 750 ps with the 500 ps output budget (500 ps in the grade); the routed path takes 165 ps from pin to port at SS in A0 (signoff-8). In shift the constraints hold `rst_n` at 1.
 - The locked testbench's register master can keep `cfg_req` after `cfg_ack` through `cfg_rst_n` (bit 53 of an access line). The reference model follows both mends, and the runs `rst_cfg` and `rst_clk` of all three vector sets gained the sequences that fail on the RTL before the mend and pass after it: nine accesses held 7 to 12 cycles through a minimum-length `cfg_rst_n` at each phase, and `rst_n` falling at ten points of a stream of one record a cycle (`tests/cases/README.rst`). They are extensions of existing runs because the sign-off's design check allows twelve runs.
-- Every ECO round now routes every data net again and keeps only the clock wires (`ECO_REROUTE_ALL`, `doc/eco.rst`), because with A0's wires kept the router stopped with DRT-1231, in B0's first round on the new A0 (signoff-8) and in the grade's round (signoff-9). The ECO's load split also halves loads that all fit in one group, which B0's net `_04921_` needed (signoff-9). No ECO or metal-change script became unused, since every design was laid out again.
+- After 1945a1d the port could still take a request twice. `req_acked` is loaded from `cfg_ack` only at the edge after `cfg_ack` rises, so at that edge only the crossed acknowledge kept the port from accepting. A `rst_n` reset that cleared the `clk` acknowledge after the first synchronizer flip-flop had sampled it let the crossed acknowledge fall by then, and a `cfg_req` that the master still held there was accepted again: a read was performed a second time and its acknowledge and data went to the master's next access. At commit e097c07 `cfg_ack` itself also keeps the port from accepting. The interface document's *Resets* states the case. No constraint changed.
+- The run `rst_clk` of all three vector sets gained the sequence that fails before e097c07 and passes after it (commit 0644df3): at each of the five `cfg_clk` phases, `rst_n` falling at every `clk` edge between the two synchronizer samples of a performed access (27 positions at 1,250 ps, 32 at 1,000 ps), with a THRESH read or an AGGRESSOR write, `rst_n` at its minimum length and longer, `cfg_req` held 1 to 4 cycles after `cfg_ack`, and then reads of ID and THRESH or a write and reads of THRESH and AGGRESSOR. On the RTL of fc909a9 `rst_clk` fails in all three benches (A0's first mismatch: `cfg_rdata` expected 0x46424401, the ID, got 0x20081010, THRESH's reset value); on the present RTL every bench passes 16 of 16 runs.
+- Every ECO round now routes every data net again and keeps only the clock wires (`ECO_REROUTE_ALL`, `doc/eco.rst`), because with A0's wires kept the router stopped with DRT-1231, in B0's first round on the new A0 (signoff-8) and in the grade's round (signoff-9). The ECO's load split also halves loads that all fit in one group, which B0's net `_04921_` needed (signoff-9). No ECO or metal-change script became unused after either RTL change, since every design was laid out again from synthesis (signoff-8 and signoff-10), and B0 is still made by the ECO script on A0.
 
 ## 1 GHz speed grade
 
@@ -87,8 +90,8 @@ It is not released: its die area joins its locked limits first, and its floorpla
 
 Open for the derivative:
 
-- Synthesis of the mended RTL gives 14,925 cells against the 14,316 from which the frozen outline was derived, so the start utilization is 54.69% and the floorplan check's 54.0% +/- 0.5% fails, and `make w3-signoff` ends with status 1. The RTL change adds one flip-flop and four gates to what ABC maps; the order of the cells alone moves ABC's result by about 3%, and 14,316 was a low result (synth-3). The outline is kept as the derivative's footprint, and the miss stands in `signoff/pending`. CI's placement of the derivative passes that check only as the miss listed there (`scripts/listed_miss.py`, which fails on any other failed item, a missing row or a missing verdict).
-- The worst clock pin is on the SRAM branch, 93.4 ps at SS against the 100 ps of the project's check (signoff-9).
+- Synthesis of the present RTL gives 14,797 cells (signoff-10) against the 14,316 from which the frozen outline was derived, so the start utilization is 54.56% and the floorplan check's 54.0% +/- 0.5% fails, and `make w3-signoff` ends with status 1. The RTL change adds one flip-flop and four gates to what ABC maps; the order of the cells alone moves ABC's result by about 3%, and 14,316 was a low result (synth-3). The outline is kept as the derivative's footprint, and the miss stands in `signoff/pending`. CI's placement of the derivative passes that check only as the miss listed there (`scripts/listed_miss.py`, which fails on any other failed item, a missing row or a missing verdict).
+- In signoff-10 the clock net `clknet_2_2_0_clk_regs` (20 leaf buffers over 27 x 18 um) reached 146.9 ps at SS at its far inputs, over the 100 ps of the project's check; the branch level of the clock-tree stage splits only nets wider than 60 um, so it left this net alone. A split at 40 um is the next step and has not been run.
 - Its die area (9,042.5 um²) is not yet one of its locked limits, and `make release` does not cover it.
 
 ## Release 1.3
