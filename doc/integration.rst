@@ -20,7 +20,7 @@ Clocks
      - 100 MHz
      - drives the stream ports, the pipeline, the tables and the register file
    * - ``cfg_clk``
-     - 100 MHz at most
+     - 20 MHz to 100 MHz
      - 100 MHz
      - register port only, asynchronous to ``clk``
 
