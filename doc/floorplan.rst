@@ -150,8 +150,9 @@ The tree builder clocks the 19 clock gates from a branch of their own, builds a 
 It leaves each leaf buffer at a branch point of its tree, which can be tens of microns from registers that placement moved away from the rest of their group.
 The flow therefore moves every leaf buffer to the centre of its registers, and splits a leaf whose registers spread over more than 24 um in two.
 In the three-way derivative the registers behind one gate can lie on both sides of a stacked SRAM column, so that once the leaves have moved, the net above them reaches across the core.
-Its build therefore gives each clock net that drives only buffers, and whose loads spread over more than 60 um (width plus height), a level of its own: the loads are halved along the longer side until each group spans at most 60 um, and each group gets a ``BUFx12`` at its centre, so that every load of the net keeps the same depth.
-A0 and the grade are built without this step.
+Its build therefore gives each clock net that drives only buffers, and whose loads spread over more than 40 um (width plus height), a level of its own: the loads are halved along the longer side until each group spans at most 40 um, and each group gets a ``BUFx12`` at its centre, so that every load of the net keeps the same depth.
+The derivative's table buffers of the SRAM branch stand about 56 um above the branch root, so each of them is driven by a trunk ``BUFx12`` on the south edge below it, and the root net runs along the edge.
+A0 and the grade are built without these steps.
 ``cfg_clk`` has a small tree of its own for the 87 flip-flops of the register port.
 
 The SRAM clock pins (``rclk`` and ``wclk``, 25 fF each) are taken off before the register tree is built, since the tree builder would put them on a macro tree of their own and clock them about 150 ps early.

@@ -812,7 +812,8 @@ The derivative therefore uses the grade's closing sequence.
 #. The B0 preview runs on the routed database and lists every data net over 160 ps and every hold endpoint short with 10 ps of uncertainty.
 #. One round of the ECO script runs on the routed database with the derivative's constraints, with its setup step of resizing and threshold-voltage swaps (``ECO_SETUP_MARGIN`` = 5), and its result is the database that is signed off.
 
-The registers behind one clock gate can lie on both sides of a stacked SRAM column, so the clock-tree stage gives every clock net that drives only buffers and spreads over more than 60 um a level of buffers of its own (``CTS_BRANCH_SPAN`` = 60, run w3-cts-3).
+The registers behind one clock gate can lie on both sides of a stacked SRAM column, so the clock-tree stage gives every clock net that drives only buffers and spreads over more than 40 um a level of buffers of its own (``CTS_BRANCH_SPAN`` = 40, runs w3-cts-3 and signoff-11).
+The SRAM branch gives each table buffer a trunk buffer on the south edge below it (``CTS_SRAM_TRUNKS``, signoff-11), because the table buffers stand 56 um above the branch root.
 
 A0, B0 and the grade unchanged
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -821,7 +822,7 @@ What the flow does differently for the derivative is set by variables that only 
 Its floorplan is a script of its own, selected by ``FLOORPLAN_SCRIPT``, and the clock-tree stage finds the SRAMs and their tables by query, so it places the SRAM branch of either arrangement without a change.
 The floorplan check takes the way count from the build and, at three ways, holds way 2 under way 0 or way 1 in the same orientation.
 A0's, B0's and the grade's floorplan, power-grid and clock-tree commands stay as they are.
-The clock-tree stage adds its level of buffers only where ``CTS_BRANCH_SPAN`` is set, and with A0's and the grade's settings it writes the same database as before (w3-cts-3).
+The clock-tree stage adds its level of buffers only where ``CTS_BRANCH_SPAN`` is set and its trunks only where ``CTS_SRAM_TRUNKS`` is set, and with A0's settings it writes the same database as before (w3-cts-3, and signoff-11 for the trunks).
 
 Build time
 ~~~~~~~~~~

@@ -184,7 +184,11 @@ if { [info exists ::env(CTS_BRANCH_SPAN)] } {
 
 # SRAM branch
 # each SRAM gets a BUFx12 beside its clock pins, since its two pins load 50 fF, each
-# table a BUFx12 in its channel, and the branch a root beside the clk pin
+# table a BUFx12 in its channel, and the branch a root beside the clk pin.
+# where the build asks for trunks, each table buffer is driven by a BUFx12 on the south
+# edge below it, so the root net runs along the edge and each trunk goes straight up. the
+# derivative's table buffers stand 56 um above the root, and its one root net to all three
+# was routed to 166 um and gave 121 ps at SS
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set halo 1.08
 
@@ -230,7 +234,11 @@ foreach table {u_row_table u_col_table u_clu_table} {
     set y_sum [expr {$y_sum + $y}]
   }
   set count [llength $leaves]
-  set table_net [add_buffer ${table}_sram_clock $root_net [expr {$x_sum / $count}] [expr {$y_sum / $count}]]
+  set table_input $root_net
+  if { [info exists ::env(CTS_SRAM_TRUNKS)] && $::env(CTS_SRAM_TRUNKS) } {
+    set table_input [add_buffer ${table}_sram_trunk $root_net [expr {$x_sum / $count}] [expr {[$core yMin] / double($dbu) + 1.0}]]
+  }
+  set table_net [add_buffer ${table}_sram_clock $table_input [expr {$x_sum / $count}] [expr {$y_sum / $count}]]
   foreach inst $leaves {
     lassign [dict get $leaf_places $inst] x y
     regexp {u_way\\?\[([0-3])} [$inst getName] -> way

@@ -461,9 +461,43 @@ puts "eco: [dict size $touched] nets to route again, $own_nets of them on change
 global_route -end_incremental -congestion_report_file $report_dir/eco_global_route.congestion.rpt
 
 # the detailed router keeps the wires of routed nets through its first iterations and
-# routes the nets without wires, so A0's wiring stays wherever the ECO did not touch it
-detailed_route -output_drc $report_dir/eco_detail_route.drc.rpt -output_maze $report_dir/eco_detail_route.maze.log \
-  -drc_report_iter_step 5 -verbose 1
+# routes the nets without wires, so A0's wiring stays wherever the ECO did not touch it.
+# with wires kept it can stop with DRT-1231 on a pin whose access point lies outside the
+# window that rips up its net (B0's second round, signoff-11), so that net's wires are
+# taken off too and the router runs again, at most three times
+set route_attempts 0
+while { 1 } {
+  incr route_attempts
+  utl::teeStringBegin
+  set failed [catch { detailed_route -output_drc $report_dir/eco_detail_route.drc.rpt \
+    -output_maze $report_dir/eco_detail_route.maze.log -drc_report_iter_step 5 -verbose 1 } message]
+  set log [utl::teeStringEnd]
+  if { !$failed } {
+    break
+  }
+  if { $route_attempts > 3 || ![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $log -> inst_name pin_name] } {
+    error $message
+  }
+  set inst [$block findInst [string map {\\ {}} $inst_name]]
+  if { $inst == "NULL" } {
+    set inst [$block findInst $inst_name]
+  }
+  if { $inst == "NULL" } {
+    utl::error FLW 95 "DRT-1231 names $inst_name, which the design lacks"
+  }
+  set net [[$inst findITerm $pin_name] getNet]
+  puts "eco: DRT-1231 on $inst_name/$pin_name, wires of [$net getName] taken off, routing again"
+  if { [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+# the router ends without an error whatever violations are left
+set drc_file [open $report_dir/eco_detail_route.drc.rpt]
+set drc_count [regexp -all -line {^violation type:} [read $drc_file]]
+close $drc_file
+if { $drc_count > 0 } {
+  utl::error FLW 96 "detailed routing left $drc_count violations ($report_dir/eco_detail_route.drc.rpt)"
+}
 set antenna_nets [check_antennas -report_file $report_dir/eco_detail_route.antenna.rpt]
 if { $antenna_nets > 0 } {
   utl::error FLW 92 "$antenna_nets nets break antenna rules"
