@@ -176,11 +176,11 @@ The function at three ways was worked through and found sound: overflow at a set
 The plan was then changed as each row says.
 The derivative's floorplan check passed on its placed database (w3-trial-1) and on its final database, with the outline check of the frozen die box (W1, W3).
 On the synthesis of the present RTL it fails on the start utilization alone, 54.69% (synth-3, signoff-9), and the outline check passes.
-The B0 preview failed on the routed database with one data net at 205.9 ps and passed in all six sessions after the ECO round, whose database gave ``SIGNOFF PASS`` (W2, runs w3-route-1 and w3-signoff-1), and again after the RTL mend and the clock-tree change (signoff-9).
+The B0 preview failed on the routed database with one data net at 205.9 ps and passed in all six sessions after the ECO round, whose database gave ``SIGNOFF PASS`` (W2, runs w3-route-1 and w3-signoff-1), again after the RTL mend and the clock-tree change (signoff-9), and after the second RTL mend and the SRAM trunks (signoff-11).
 The ``regs`` and ``drift`` runs read 0x46424403 from the ID register on the RTL and on both netlists (W4), and the views check read the derivative's views back within 0.7 ps of its sign-off slacks (W5).
 W6 can no longer be covered by GDS equality, because A0's RTL changed at commit 1945a1d.
 A0's floorplan and power-grid scripts are unchanged since signoff-7, and A0 was built by them in signoff-8.
-The clock-tree script later gained the derivative's level of branch buffers, set only by the derivative's build, and run again on signoff-8's placed databases it wrote A0's and the grade's clock-tree databases byte for byte as before (w3-cts-3).
+The clock-tree script later gained the derivative's level of branch buffers, set only by the derivative's build, and run again on signoff-8's placed databases it wrote A0's and the grade's clock-tree databases byte for byte as before (w3-cts-3). With the derivative's SRAM trunks added, it wrote A0's clock-tree database of signoff-10 byte for byte again (signoff-11).
 W7 is covered in part: ``make signoff`` of the four designs ran in signoff-8 with the routing sessions at 7 threads, two side by side, and ended after 3 hours 10 minutes without B0.
 
 .. list-table::

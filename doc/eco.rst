@@ -20,7 +20,7 @@ The stage
 ---------
 
 Each round reads the routed database of the round before (A0's for the first), the SPEF extracted from it (for SS and FF), and the B0 functional constraints with ``scan_en`` left free, so that shift paths are repaired too.
-The first round fixes the data nets over 140 ps, and the second those still over 150 ps once the first is routed and extracted.
+The first round fixes the data nets over 140 ps, and the second those still over 130 ps once the first is routed and extracted.
 Every SRAM and every cell on a clock net is marked dont_touch, and so is every clock net.
 It then makes the changes below, in this order.
 
@@ -48,6 +48,8 @@ Routing
    On A0 of the register-port and reset mend, the router's third pass with A0's wires kept ripped up the scan net of ``m_axis_tdata[60]`` in a window that held the pin but not its one access point, and stopped with DRT-1231, while A0's own route of the same cells had passed that pass (signoff-8).
    The grade's round stopped in the same way on the scan enable pin of ``u_col_table.m_tag[10]`` (signoff-9), so the grade and the derivative route every data net again as well.
    A round then takes about as long as A0's detailed route.
+   Routing every data net again moves the slew of nets that a round leaves alone, by up to 33 ps in signoff-10 and up to 63 ps in signoff-11, so the second round's target is 130 ps.
+   After a DRT-1231 stop the stage takes the wires off the net of the named pin and runs the router again, at most three times, and it fails when the router's violation report is not empty.
 
 Fill
    The fillers go back after routing, as in A0.
@@ -105,6 +107,27 @@ Rounds
      - 206 and 15, 0, 0
      - every data net, 20,217 in round 1
      - no data net over 160 ps (146.9 ps at worst at SS), setup +91.6 ps and hold +2.6 ps at FF, sign-off passed
+   * - 1 and 2
+     - signoff-10, on A0 of the second register-port mend, second round at 150 ps
+     - 118 nets, 225 buffers, then 9 nets, 18 buffers
+     - 22 endpoints, then none
+     - 249 and 18, 0, 0
+     - every data net
+     - 3 pins of ``_12370_`` over 160 ps (165.9 ps at SS), raised from 137.9 ps by round 2's routing; sign-off failed
+   * - 2
+     - signoff-11, on the round 1 database of signoff-10, at 130 ps
+     - 55 nets, 96 buffers
+     - none
+     - 96, 0, 0
+     - every data net
+     - 2 pins of ``_09763_`` over 160 ps (167.3 ps at SS), raised from 103.8 ps by the routing; sign-off failed
+   * - 2
+     - signoff-11 trial, round 1's wires kept
+     - 55 nets, 96 buffers
+     - none
+     - 96, 0, 0
+     - 434, then the scan enable net of a DRT-1231 stop
+     - 271 router violations from the third to the 64th iteration; not signed off
 
 Figures
 -------
@@ -198,5 +221,6 @@ Budget and equivalence
 In signoff-4 the frozen check found 198 cells added over both rounds (limit 592), none removed, resized or moved, and the clock tree, ports, pins, pin order, outline and logic unchanged; ``make check-eco`` found the same 198 cells (1.00% of A0's instances against the 3% limit), no cell moved and every SRAM and clock-tree cell unchanged.
 Round 1 alone (signoff-3) had added 190.
 On A0 of the register-port and reset mend, the rounds of signoff-9 added 221 cells (1.13% of A0's 19,593 instances without fillers and taps), none resized or moved, and ``make check-eco`` passed.
+On A0 of the second register-port mend, the rounds of signoff-11 added 345 cells (1.78% of A0's 19,374 instances without fillers and taps), none resized or moved, and ``make check-eco`` passed.
 ``equiv`` proved B0's final netlist equivalent to A0's final netlist (6 of 6 items), and ``rtl`` proved it against the RTL with ``scan_en`` at 0.
 ``make check-eco`` was seen to fail on a copy of a B0 database with one SRAM moved by 1 um and one cell by 3 um, with both faults named.

@@ -496,5 +496,41 @@ Area is standard cells, taps and SRAMs as ``report_design_area`` gives it.
      - 0
      - 65.68% utilization, 2,804.4 of standard cells, 22 cells added
      - signoff-10.rst
+   * - signoff-11 w3, 40 um
+     - the derivative from its clock tree with the branch level at 40 um (73 buffers on 28 nets); the SRAM branch's root net at 121.4 ps (own clock-net check fails); ``SIGNOFF FAIL`` on record only
+     - +33.1 (sign-off, func)
+     - 0.0
+     - +4.2 (FF, 10 ps uncertainty)
+     -
+     - 0
+     - 65.58% utilization, 2,796.2 of standard cells
+     - signoff-11.rst
+   * - signoff-11 w3
+     - again from its clock tree with a trunk buffer for each table on the SRAM branch; ECO round of 23 cells; ``SIGNOFF PASS`` with ``--record``; 8 of 8 own checks; floorplan check fails at 54.56% only
+     - +40.1 (sign-off, func)
+     - 0.0
+     - +4.9 (FF, 10 ps uncertainty)
+     - 0
+     - 0
+     - 65.45% utilization, 2,786.0 of standard cells, 2.3% SLVT
+     - signoff-11.rst
+   * - signoff-11 B0
+     - round 2 at 130 ps, every data net routed again: 96 buffers on 55 nets (345 cells in all, 1.78%); ``_09763_`` raised from 103.8 to 167.3 ps by that routing; ``SIGNOFF FAIL`` on electrical and record; B0 preview fails, ECO check passes
+     - +132.4 (sign-off, func)
+     - 0.0
+     - +2.9 (FF, 10 ps uncertainty)
+     - 0
+     - 0
+     - 62.92% utilization, 3,000.3 of standard cells, 345 cells added
+     - signoff-11.rst
+   * - signoff-11 B0, kept wires
+     - round 2 at 130 ps with round 1's wires kept: DRT-1231 on a scan enable pin, then, with that net's wires off, 271 violations from the third to the 64th iteration; not signed off
+     - +54.8 (ECO session)
+     -
+     - +3.1 (ECO session)
+     - 0
+     - 271
+     -
+     - signoff-11.rst
 
 place-2 took over the fixes found in place-1 (gain-based buffering, no blockages at legalization, tie cells counted in the outline) and made no decision of its own.

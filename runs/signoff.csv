@@ -54,17 +54,17 @@ whinchat_fbd_b0,wire_length_um,247993
 whinchat_fbd_w3,bench_cycles,7518
 whinchat_fbd_w3,bench_latency_cycles,7
 whinchat_fbd_w3,bench_records_per_cycle,1
-whinchat_fbd_w3,cell_area_um2,2801.14
+whinchat_fbd_w3,cell_area_um2,2786.03
 whinchat_fbd_w3,core_area_um2,8217.87
 whinchat_fbd_w3,die_area_um2,9042.52
 whinchat_fbd_w3,excepted_endpoints,1432
 whinchat_fbd_w3,exceptions,15
-whinchat_fbd_w3,hold_slack_ns,0.002867
+whinchat_fbd_w3,hold_slack_ns,0.00488
 whinchat_fbd_w3,latency_spread_cycles,0
 whinchat_fbd_w3,max_delays_ns,1.25
 whinchat_fbd_w3,period_ns,1.25
-whinchat_fbd_w3,power_mw,68.827
-whinchat_fbd_w3,setup_slack_ns,0.022195
-whinchat_fbd_w3,synth_cells,14925
+whinchat_fbd_w3,power_mw,68.8305
+whinchat_fbd_w3,setup_slack_ns,0.040126
+whinchat_fbd_w3,synth_cells,14788
 whinchat_fbd_w3,timed_endpoints,9205
-whinchat_fbd_w3,wire_length_um,200633
+whinchat_fbd_w3,wire_length_um,207029

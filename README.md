@@ -5,7 +5,7 @@ It takes one fail record per cycle from the memory BIST fabric on an AXI4-Stream
 On command it drains the tables as events of their own.
 The block is one flat level, `whinchat_fbd`, in ASAP7 at 800 MHz (SS, 0.63 V, 100 C) with twelve `fakeregfile_128x64` SRAMs.
 
-![routed layout of A0 in run signoff-8: cell and SRAM outlines with the wires of M2 to M4](runs/signoff-8.png)
+![routed layout of A0 in run signoff-10: cell and SRAM outlines with the wires of M2 to M4](runs/signoff-10.png)
 
 The block is delivered in two revisions.
 A0 is closed on the base figures of the specification and B0 is A0 after a hold and transition ECO made on A0's routed database, signed off with 10 ps of hold uncertainty and 160 ps of data transition.
@@ -13,17 +13,16 @@ A 1 GHz speed grade, `whinchat_fbd_1ghz`, is built from its own RTL in `rtl/1ghz
 A three-way derivative, `whinchat_fbd_w3`, is A0's RTL with three ways per table (nine SRAMs, 384 entries a table) on an outline of its own, on B0's guard band; it is not released (see *Three-way derivative*).
 
 The RTL of every design changed at commit 1945a1d and again at commit e097c07: the register port takes no held `cfg_req` as a new request after its `cfg_ack`, through either reset, and the `rst_n` pin holds `m_axis_tvalid` low (see *Register port and event valid in reset*).
-Every design was laid out again from e097c07 in run signoff-10, one clean `make signoff` in a fresh clone (the vectors of 0644df3, which change no layout input, were taken in before the first `signoff run`).
-A0 and the 1 GHz grade are signed off there: `SIGNOFF PASS` for both (A0's run with `--record`, since its synthesized cell count had moved by more than 2%), with all of the project's own checks passing.
-B0 and the derivative are not signed off on the present RTL.
-B0 fails the electrical check on one net at 165.9 ps against 160 ps, and the derivative fails the project's clock-net transition check on one clock net at 146.9 ps against 100 ps and its floorplan check on start utilization (signoff-10, *Open* below).
-Their signed-off databases of signoff-9 are of the RTL before e097c07, which accepts a held request twice after a `rst_n` reset.
+Every design was laid out again from e097c07 in run signoff-10, one clean `make signoff` in a fresh clone (the vectors of 0644df3, which change no layout input, were taken in before the first `signoff run`), and run signoff-11 continued it in the same clone, rebuilding B0's second ECO round and the derivative from its clock tree.
+A0 and the 1 GHz grade are signed off in signoff-10 and the derivative in signoff-11: `SIGNOFF PASS` for all three (A0's and the derivative's runs with `--record`, since a figure of the record had moved), with all of the project's own checks passing; the derivative's floorplan check still fails on start utilization (*Three-way derivative*).
+B0 is not signed off on the present RTL: it fails the electrical check on one net at 167.3 ps against 160 ps (signoff-11, *Open for B0* below).
+Its signed-off database of signoff-9 is of the RTL before e097c07, which accepts a held request twice after a `rst_n` reset.
 
 The outline of A0 is frozen: the floorplan stage takes the core of 128.304 x 79.92 um that 54% starting utilization gave at RTL freeze.
 
 ## Targets and results
 
-Figures are those of `signoff run` and of the project's own checks on each final database with extracted parasitics, all from run signoff-10 (commit e097c07 with the vectors of 0644df3). B0's and the derivative's columns are of databases that fail sign-off.
+Figures are those of `signoff run` and of the project's own checks on each final database with extracted parasitics, from run signoff-10 for A0 and the grade and from signoff-11 for B0 and the derivative (commit e097c07 with the vectors of 0644df3, and the flow changes of signoff-11). B0's column is of a database that fails sign-off.
 The grade's limits are those of B0 at a period of 1.0 ns, and the derivative's those of B0 at 1.25 ns.
 
 | target | limit | A0 | B0 | 1 GHz grade | three-way derivative (not released) |
@@ -33,24 +32,24 @@ The grade's limits are those of B0 at a period of 1.0 ns, and the derivative's t
 | mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 19 of 20 | 30 of 30, 20 of 20 |
 | RTL coverage | 90% of lines and branches | 100% and 100% | the same | 100% and 100% | 100% and 100% |
 | gate-level runs | every run on both netlists | 24 of 24 items (12 runs) | 24 of 24 items | 24 of 24 items | 24 of 24 items |
-| standard cells | planned 17,000, ceiling 34,000, synthesized at most 51,000 | 16,254 synthesized, 19,362 placed | 19,629 placed | 17,450 synthesized, 21,021 placed | 14,788 synthesized (planned 15,000, ceiling 30,000), 18,547 placed |
+| standard cells | planned 17,000, ceiling 34,000, synthesized at most 51,000 | 16,254 synthesized, 19,362 placed | 19,707 placed | 17,450 synthesized, 21,021 placed | 14,788 synthesized (planned 15,000, ceiling 30,000), 18,198 placed |
 | die area | 11,060 to 11,180 um² | 11,172.2 um² | 11,172.2 um² (frozen) | 11,172.2 um² (A0's outline) | 9,042.5 um² (119.61 x 75.6 um, frozen) |
 | starting utilization | 54% | 53.81% (`make check-floorplan`) | as A0 | 55.03% (planned 55% in A0's outline) | **54.56%, over the check's 0.5% (`make w3-check-floorplan`), open** |
-| setup slack at SS, func | 0 ps or better | +59.9 ps | +117.0 ps | +27.0 ps at 1.0 ns | +28.6 ps |
-| hold slack at FF, func and shift | 0 ps or better | +1.0 ps at 5 ps uncertainty | +3.1 ps at 10 ps uncertainty | +8.0 ps at 10 ps uncertainty | +3.8 ps at 10 ps uncertainty |
-| data-net transition, every corner and mode | 250 ps (A0), 160 ps (B0) | 245.7 ps at SS | **165.9 ps at SS, 3 pins over, open** | 136.8 ps at SS (limit 160 ps) | 148.3 ps at FF, a clock leaf input (limit 160 ps) |
-| clock-net transition, every corner and mode | at most 100 ps | 97.1 ps at SS (`make checks`) | 93.0 ps at SS | 73.7 ps at SS | **146.9 ps at SS, 16 pins over (`make w3-checks`), open** |
-| register clock slew at TT | at most 60 ps | 35.1 ps | 35.0 ps | 35.3 ps | 48.3 ps |
-| port register skew at SS | at most 62.5 ps | 14.0 ps | 14.4 ps | 14.5 ps (limit 50 ps) | 18.8 ps |
-| SRAM clock lead at SS | about 60 ps | 42.9 to 57.4 ps (`make checks`) | 43.4 to 58.9 ps (tree frozen) | 63.7 to 74.5 ps (`make 1ghz-checks`) | 63.9 to 71.7 ps (`make w3-checks`) |
+| setup slack at SS, func | 0 ps or better | +59.9 ps | +132.4 ps | +27.0 ps at 1.0 ns | +40.1 ps |
+| hold slack at FF, func and shift | 0 ps or better | +1.0 ps at 5 ps uncertainty | +2.9 ps at 10 ps uncertainty | +8.0 ps at 10 ps uncertainty | +4.9 ps at 10 ps uncertainty |
+| data-net transition, every corner and mode | 250 ps (A0), 160 ps (B0) | 245.7 ps at SS | **167.3 ps at SS, 2 pins over, open** | 136.8 ps at SS (limit 160 ps) | 146.2 ps at SS (limit 160 ps) |
+| clock-net transition, every corner and mode | at most 100 ps | 97.1 ps at SS (`make checks`) | 90.1 ps at SS | 73.7 ps at SS | 65.2 ps at SS (`make w3-checks`) |
+| register clock slew at TT | at most 60 ps | 35.1 ps | 35.4 ps | 35.3 ps | 50.2 ps |
+| port register skew at SS | at most 62.5 ps | 14.0 ps | 13.3 ps | 14.5 ps (limit 50 ps) | 20.7 ps |
+| SRAM clock lead at SS | about 60 ps | 42.9 to 57.4 ps (`make checks`) | 45.2 to 60.3 ps (tree frozen) | 63.7 to 74.5 ps (`make 1ghz-checks`) | 53.9 to 60.1 ps (`make w3-checks`) |
 | routing, DRC and LVS | no violation | 0 | 0 | 0 | 0 |
 | static IR drop | at most 2% per rail | 1.08% at 2.5 mW per SRAM (an estimate) | 1.08% | 1.34% at 3.125 mW per SRAM (an estimate) | 1.07% at 2.5 mW per SRAM (an estimate) |
-| power on the bench workload at TT | none | 89.6 mW (an estimate, as above) | 89.7 mW | 113.1 mW (an estimate) | 68.7 mW (an estimate) |
+| power on the bench workload at TT | none | 89.6 mW (an estimate, as above) | 89.7 mW | 113.1 mW (an estimate) | 68.8 mW (an estimate) |
 | SLVT share | at most 25% of cells | 2.3% (`make checks`) | 2.2% | 1.7% | 2.3% |
-| hold-buffer area | under 8% of cell area | 2.16% (`make checks`) | 2.17% | 3.06% | 3.53% |
-| utilization, final | at most 70% | 62.08% (`make checks`) | 62.72% | 64.00% | 65.68% |
-| ECO cells added | at most 3% of A0's instances | | 267 (249 in round 1, 18 in round 2; 1.38%) | 29 in its own ECO round | 22 in its own ECO round (1 resized) |
-| ECO cells resized or moved | at most 5%, none by more than 2 um | | 0 (`make check-eco`) | 0 | 1 resized, 0 moved |
+| hold-buffer area | under 8% of cell area | 2.16% (`make checks`) | 2.16% | 3.06% | 2.54% |
+| utilization, final | at most 70% | 62.08% (`make checks`) | 62.92% | 64.00% | 65.45% |
+| ECO cells added | at most 3% of A0's instances | | 345 (249 in round 1, 96 in round 2; 1.78%) | 29 in its own ECO round | 23 in its own ECO round |
+| ECO cells resized or moved | at most 5%, none by more than 2 um | | 0 (`make check-eco`) | 0 | 0 |
 | clock tree and SRAMs | frozen | | unchanged (`make check-eco`) | kept in its ECO | kept in its ECO |
 | equivalence to A0's final netlist | proved | | 6 of 6 items | to its own synthesized netlist: 6 of 6 items | to its own synthesized netlist: 6 of 6 items |
 | lock | the project's limits equal the locked ones | passed | passed | passed | passed |
@@ -65,6 +64,13 @@ Three defects of the RTL, present in every design, were mended: two at commit 19
 - After 1945a1d the port could still take a request twice. `req_acked` is loaded from `cfg_ack` only at the edge after `cfg_ack` rises, so at that edge only the crossed acknowledge kept the port from accepting. A `rst_n` reset that cleared the `clk` acknowledge after the first synchronizer flip-flop had sampled it let the crossed acknowledge fall by then, and a `cfg_req` that the master still held there was accepted again: a read was performed a second time and its acknowledge and data went to the master's next access. At commit e097c07 `cfg_ack` itself also keeps the port from accepting. The interface document's *Resets* states the case. No constraint changed.
 - The run `rst_clk` of all three vector sets gained the sequence that fails before e097c07 and passes after it (commit 0644df3): at each of the five `cfg_clk` phases, `rst_n` falling at every `clk` edge between the two synchronizer samples of a performed access (27 positions at 1,250 ps, 32 at 1,000 ps), with a THRESH read or an AGGRESSOR write, `rst_n` at its minimum length and longer, `cfg_req` held 1 to 4 cycles after `cfg_ack`, and then reads of ID and THRESH or a write and reads of THRESH and AGGRESSOR. On the RTL of fc909a9 `rst_clk` fails in all three benches (A0's first mismatch: `cfg_rdata` expected 0x46424401, the ID, got 0x20081010, THRESH's reset value); on the present RTL every bench passes 16 of 16 runs.
 - Every ECO round now routes every data net again and keeps only the clock wires (`ECO_REROUTE_ALL`, `doc/eco.rst`), because with A0's wires kept the router stopped with DRT-1231, in B0's first round on the new A0 (signoff-8) and in the grade's round (signoff-9). The ECO's load split also halves loads that all fit in one group, which B0's net `_04921_` needed (signoff-9). No ECO or metal-change script became unused after either RTL change, since every design was laid out again from synthesis (signoff-8 and signoff-10), and B0 is still made by the ECO script on A0.
+- Routing every data net again moves nets that a round leaves alone: by up to 33 ps in B0's second round of signoff-10 and by up to 63 ps in signoff-11. The second round's target is 130 ps (150 ps before). The ECO stage runs the router again after a DRT-1231 stop with the wires of the named pin's net taken off, and fails when the router leaves any violation (signoff-11).
+
+Open for B0:
+
+- In signoff-11 the second round at 130 ps buffered 55 nets with 96 buffers (345 cells in both rounds, 1.78%) and fixed the net of signoff-10, but its routing raised `_09763_` (an `AND5x2` driving one load 67 um away) from 103.8 to 167.3 ps, so `signoff run` fails the electrical check on 2 pins and the B0 preview fails; every other check, the ECO check and the floorplan check pass, with setup +132.4 ps at SS and hold +2.9 ps at FF.
+- A second round that kept round 1's wires and routed only the 434 nets that its changes touched stopped with DRT-1231 on a scan enable pin and, once that net was routed again too, ended with 271 router violations. The cause was not found.
+- B0's hand-off views were not built on a passing database, and `make release` was not run.
 
 ## 1 GHz speed grade
 
@@ -87,11 +93,11 @@ It is not released: its die area joins its locked limits first, and its floorpla
 - Verification: the reference model takes the way count (`model/gen_cases.py --ways 3`) and writes `tests/cases/w3`, with a full three-way set overflowing on a new key, drains of ways 0 to 2, and the ID read. All twelve runs pass on the derivative's RTL and its netlists, mutants 30 of 30 and 20 of 20, coverage 100%, and the bench, mutants and coverage run in CI beside A0's and the grade's. CI also places the derivative beside A0 and runs its floorplan and outline checks and `signoff run --early` on it.
 - Layout: outline derived from the first synthesis (14,316 cells) and frozen at a core of 115.29 x 71.28 um; A0's table columns with ways 0 and 1 facing at the north edge and way 2 under one of them (w3-trial-1); the clock tree (w3-cts-1); routing without overflow or DRC (w3-route-1); one round of the ECO script, which buffered the 8 nets over 140 ps with 12 buffers (w3-signoff-1).
 - Sign-off: on the RTL before the mend, `SIGNOFF PASS` with 28 checks passed on the ECO round's database (w3-signoff-1). On the mended RTL, laid out again in signoff-8, `signoff run` failed the electrical and clocks checks on the clock tree: the registers behind the row table's stage C gate lie on both sides of the stacked SRAM columns, and the moved leaf buffers left one net reaching across the core (172.4 ps at a leaf input). The clock-tree stage now gives such branch nets a level of buffers (w3-cts-3), and in signoff-9 the derivative, rebuilt from its clock tree, gave `SIGNOFF PASS` with 28 checks: setup +22.2 ps at SS, hold +2.9 ps at FF, worst clock pin 93.4 ps at SS and register clock slew 46.7 ps at TT. Its ECO round buffered 2 nets with 3 buffers. The project's checks, the outline check, the IR drop (1.32% in the flow), the exception report and the views check passed.
+- Sign-off of the present RTL: laid out again in signoff-10, one clock net of 20 leaf buffers over 27 x 18 um reached 146.9 ps at SS, under the 60 um at which the branch level split a net. In signoff-11 the derivative was rebuilt from its clock tree with the branch level at 40 um (73 buffers on 28 nets), and then with a trunk buffer for each table on the SRAM branch, whose one root net to three table buffers 56 um above it had reached 121.4 ps. `signoff run --record` gave `SIGNOFF PASS` with 28 checks: setup +40.1 ps at SS, hold +4.9 ps at FF, worst clock pin 65.2 ps at SS. Its ECO round buffered 11 nets with 23 buffers, and the project's checks, the outline check, the IR drop, the exception report and the views check passed.
 
 Open for the derivative:
 
 - Synthesis of the present RTL gives 14,797 cells (signoff-10) against the 14,316 from which the frozen outline was derived, so the start utilization is 54.56% and the floorplan check's 54.0% +/- 0.5% fails, and `make w3-signoff` ends with status 1. The RTL change adds one flip-flop and four gates to what ABC maps; the order of the cells alone moves ABC's result by about 3%, and 14,316 was a low result (synth-3). The outline is kept as the derivative's footprint, and the miss stands in `signoff/pending`. CI's placement of the derivative passes that check only as the miss listed there (`scripts/listed_miss.py`, which fails on any other failed item, a missing row or a missing verdict).
-- In signoff-10 the clock net `clknet_2_2_0_clk_regs` (20 leaf buffers over 27 x 18 um) reached 146.9 ps at SS at its far inputs, over the 100 ps of the project's check; the branch level of the clock-tree stage splits only nets wider than 60 um, so it left this net alone. A split at 40 um is the next step and has not been run.
 - Its die area (9,042.5 um²) is not yet one of its locked limits, and `make release` does not cover it.
 
 ## Release 1.3
