@@ -74,6 +74,7 @@ The second run went on, but its violations stayed at 271 from the third to the 6
 The stage then wrote its database without an error, so it now also fails when the router's violation report is not empty (FLW-96; it counts 271 on this run's report and 0 on round 1's).
 That database was not signed off.
 The second round is left routing every data net again (``ECO_SECOND_REROUTE_ALL`` = 1, target 130 ps), which gave the first column, the best B0 of the present RTL.
+Run again with the committed settings after the trial (7 threads, 19:08 to 20:11), that round gave the same ECO figures and the same ``signoff run`` figures as the first column, all 104 but the RTL simulation time, including the 167.3 ps on ``_09763_``.
 Why the kept wires did not converge was not found.
 
 The derivative
