@@ -36,21 +36,21 @@ whinchat_fbd_1ghz,wire_length_um,229815
 whinchat_fbd_b0,bench_cycles,8270
 whinchat_fbd_b0,bench_latency_cycles,7
 whinchat_fbd_b0,bench_records_per_cycle,1
-whinchat_fbd_b0,cell_area_um2,2989.15
+whinchat_fbd_b0,cell_area_um2,3000.68
 whinchat_fbd_b0,core_area_um2,10254.1
 whinchat_fbd_b0,die_area_um2,11172.2
 whinchat_fbd_b0,eco_changed_cells,0
 whinchat_fbd_b0,excepted_endpoints,1432
 whinchat_fbd_b0,exceptions,15
-whinchat_fbd_b0,hold_slack_ns,0.002635
+whinchat_fbd_b0,hold_slack_ns,0.002871
 whinchat_fbd_b0,latency_spread_cycles,0
 whinchat_fbd_b0,max_delays_ns,1.25
 whinchat_fbd_b0,period_ns,1.25
-whinchat_fbd_b0,power_mw,89.7322
-whinchat_fbd_b0,setup_slack_ns,0.091614
-whinchat_fbd_b0,synth_cells,19581
+whinchat_fbd_b0,power_mw,89.7454
+whinchat_fbd_b0,setup_slack_ns,0.131979
+whinchat_fbd_b0,synth_cells,19362
 whinchat_fbd_b0,timed_endpoints,9745
-whinchat_fbd_b0,wire_length_um,247993
+whinchat_fbd_b0,wire_length_um,251329
 whinchat_fbd_w3,bench_cycles,7518
 whinchat_fbd_w3,bench_latency_cycles,7
 whinchat_fbd_w3,bench_records_per_cycle,1

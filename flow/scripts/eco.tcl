@@ -154,9 +154,10 @@ proc pin_location { pin } {
 # transition
 # in the first round, nets over 140 ps at SS or FF are fixed at their cause, which leaves
 # 20 ps for rerouted wires and for the load that a new buffer puts on the old driver.
-# The second round takes what is still over 150 ps on the routed result of the first. A net of a large driver
-# (x12 and up) with four or more loads gets its slew from the wire: its loads are cut
-# in halves along the longer side until each group spans at most 60 um, and every group
+# The second round takes what is still over 130 ps on the routed result of the first, and
+# the third what the second's routing left over 150 ps. A net of a large driver (x12 and up)
+# with four or more loads gets its slew from the wire: its loads are cut in halves along the
+# longer side until each group spans at most 60 um, and every group
 # but the one nearest the driver gets a buffer at its centre. Loads that all fit in one
 # group are halved once, since there the load itself is the cause (31 loads within 60 um
 # kept 172 ps in signoff-8's B0). Any other net gets a buffer beside its driver, which is
@@ -410,10 +411,12 @@ proc low_wire_over { wire boxes } {
   return 0
 }
 
-# every data net is routed again, because with A0's wires kept the router's third iteration
-# ripped up a scan net inside a window that holds its pin but not the pin's access point and
-# stopped (DRT-1231 in B0, run signoff-8, and in the grade, run signoff-9), while A0's own routing
-# of the same cells passed. the clock nets keep A0's wires.
+# with ECO_REROUTE_ALL every data net is routed again, because with A0's wires kept the
+# router's third iteration ripped up a scan net inside a window that holds its pin but not the
+# pin's access point and stopped (DRT-1231 in B0, run signoff-8, and in the grade, run
+# signoff-9), while A0's own routing of the same cells passed. the clock nets keep A0's wires.
+# without it only the nets of changed cells, and those whose M1 or M2 wires cross a changed
+# cell, lose their wires
 set reroute_all [expr {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL) == 1}]
 
 foreach net [$block getNets] {
