@@ -3,7 +3,7 @@ B0 engineering change order
 
 B0 is the second revision of ``whinchat_fbd``.
 It adopts the revised aging guard band, which raises the hold uncertainty of every clock from 5 ps to 10 ps and lowers the transition limit of data nets from 250 ps to 160 ps, while the clock nets stay at 100 ps.
-A0 is taped out on the base figures, and B0 is made from A0's routed database by a scripted stage, ``flow/scripts/eco.tcl`` (``make eco``), run in two rounds.
+A0 is taped out on the base figures, and B0 is made from A0's routed database by a scripted stage, ``flow/scripts/eco.tcl`` (``make eco``), run in three rounds.
 The RTL, the flow scripts of A0 and the testbench are not changed, so ``make`` rebuilds A0's database first and B0 from it.
 No RTL or test patch is needed for B0, so ``eco/`` holds none.
 
@@ -20,7 +20,7 @@ The stage
 ---------
 
 Each round reads the routed database of the round before (A0's for the first), the SPEF extracted from it (for SS and FF), and the B0 functional constraints with ``scan_en`` left free, so that shift paths are repaired too.
-The first round fixes the data nets over 140 ps, and the second those still over 130 ps once the first is routed and extracted.
+The first round fixes the data nets over 140 ps, the second those still over 130 ps once the first is routed and extracted, and the third those that the second's routing left over 150 ps.
 Every SRAM and every cell on a clock net is marked dont_touch, and so is every clock net.
 It then makes the changes below, in this order.
 
@@ -50,13 +50,15 @@ Routing
    A round then takes about as long as A0's detailed route.
    Routing every data net again moves the slew of nets that a round leaves alone, by up to 33 ps in signoff-10 and up to 63 ps in signoff-11, so the second round's target is 130 ps.
    After a DRT-1231 stop the stage takes the wires off the net of the named pin and runs the router again, at most three times, and it fails when the router's violation report is not empty.
+   The third round keeps every wire but those of the nets that its changes touch (``ECO_REROUTE_ALL`` = 0), so that it moves no other net.
+   In signoff-12 its router started from 197 violations, which it also finds in a database that it wrote clean once the database is read again, and ended with none in five iterations.
 
 Fill
    The fillers go back after routing, as in A0.
    The filler placer names each filler by its row and site, so a gap that the ECO left alone gets back A0's fillers under their A0 names.
 
 Output
-   The first round writes into ``build/eco/round1/`` and the second into ``build/eco/``: the database, its DEF, and the SPEF extracted from it, with the GDS of B0 streamed from the second round's DEF as for A0.
+   The first round writes into ``build/eco/round1/``, the second into ``build/eco/round2/`` and the third into ``build/eco/``: the database, its DEF, and the SPEF extracted from it, with the GDS of B0 streamed from the third round's DEF as for A0.
    The stage reports the slack of the merge loop and of the SRAM paths before and after (``reports/groups.rpt``), each fix with its setup slack before and after (``reports/fixes.rpt``), and the budget (``reports/budget.rpt``).
 
 Rounds
@@ -128,6 +130,13 @@ Rounds
      - 96, 0, 0
      - 434, then the scan enable net of a DRT-1231 stop
      - 271 router violations from the third to the 64th iteration; not signed off
+   * - 3
+     - signoff-12, on the round 2 database of signoff-11, at 150 ps with the wires kept
+     - 1 net, 1 buffer
+     - 1 endpoint, 1 buffer
+     - 2, 0, 0
+     - 13, 4 of them on changed cells
+     - ``_09763_`` from 167.3 to 31.0 ps, no data net over 160 ps (139.7 ps at worst at SS), setup +132.0 ps and hold +2.9 ps at FF, sign-off passed
 
 Figures
 -------
@@ -221,6 +230,6 @@ Budget and equivalence
 In signoff-4 the frozen check found 198 cells added over both rounds (limit 592), none removed, resized or moved, and the clock tree, ports, pins, pin order, outline and logic unchanged; ``make check-eco`` found the same 198 cells (1.00% of A0's instances against the 3% limit), no cell moved and every SRAM and clock-tree cell unchanged.
 Round 1 alone (signoff-3) had added 190.
 On A0 of the register-port and reset mend, the rounds of signoff-9 added 221 cells (1.13% of A0's 19,593 instances without fillers and taps), none resized or moved, and ``make check-eco`` passed.
-On A0 of the second register-port mend, the rounds of signoff-11 added 345 cells (1.78% of A0's 19,374 instances without fillers and taps), none resized or moved, and ``make check-eco`` passed.
+On A0 of the second register-port mend, the three rounds of signoff-12 added 347 cells (1.79% of A0's 19,374 instances without fillers and taps), none resized or moved, and ``make check-eco`` passed.
 ``equiv`` proved B0's final netlist equivalent to A0's final netlist (6 of 6 items), and ``rtl`` proved it against the RTL with ``scan_en`` at 0.
 ``make check-eco`` was seen to fail on a copy of a B0 database with one SRAM moved by 1 um and one cell by 3 um, with both faults named.

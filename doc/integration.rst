@@ -90,7 +90,7 @@ B0 is A0 with the buffers of an engineering change order, made on A0's routed da
 In run signoff-4 the ECO added 198 buffers, 191 for data-net transition and 7 for hold, and resized or moved no cell.
 That B0 is of the RTL before the register-port and reset mend.
 The B0 of the RTL before commit e097c07 (run signoff-9) added 221 cells, 217 for data-net transition and 4 for hold, resized or moved none, and is signed off.
-The B0 of the present RTL (run signoff-11) added 345 cells and resized or moved none, and is not signed off: one net is at 167.3 ps against 160 ps.
+The B0 of the present RTL (run signoff-12) added 347 cells in three rounds, 322 for data-net transition and 25 for hold, resized or moved none, and is signed off.
 The outline, ports, pins, clock tree and SRAMs of the two revisions are the same.
 In that run the two abstract LEFs were identical, and the timing models had the same arcs, with their own values and pin capacitances and 50.6 um\ :sup:`2` more area in B0.
 Each revision is signed off with its own constraints, and its views go into a folder of their own.

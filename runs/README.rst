@@ -532,5 +532,14 @@ Area is standard cells, taps and SRAMs as ``report_design_area`` gives it.
      - 271
      -
      - signoff-11.rst
+   * - signoff-12 B0
+     - round 3 at 150 ps on signoff-11's round 2, wires kept: 1 buffer on ``_09763_`` (167.3 to 31.0 ps) and 1 hold buffer, 13 nets routed again, 197 router violations in the first iteration and 0 after the sixth; ``SIGNOFF PASS`` with ``--record``; 8 of 8 own checks, ECO check and floorplan check pass
+     - +132.0 (sign-off, func)
+     - 0.0
+     - +2.9 (FF, 10 ps uncertainty)
+     - 0
+     - 0
+     - 62.92% utilization, 3,000.7 of standard cells, 347 cells added
+     - signoff-12.rst
 
 place-2 took over the fixes found in place-1 (gain-based buffering, no blockages at legalization, tie cells counted in the outline) and made no decision of its own.

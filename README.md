@@ -13,16 +13,14 @@ A 1 GHz speed grade, `whinchat_fbd_1ghz`, is built from its own RTL in `rtl/1ghz
 A three-way derivative, `whinchat_fbd_w3`, is A0's RTL with three ways per table (nine SRAMs, 384 entries a table) on an outline of its own, on B0's guard band; it is not released (see *Three-way derivative*).
 
 The RTL of every design changed at commit 1945a1d and again at commit e097c07: the register port takes no held `cfg_req` as a new request after its `cfg_ack`, through either reset, and the `rst_n` pin holds `m_axis_tvalid` low (see *Register port and event valid in reset*).
-Every design was laid out again from e097c07 in run signoff-10, one clean `make signoff` in a fresh clone (the vectors of 0644df3, which change no layout input, were taken in before the first `signoff run`), and run signoff-11 continued it in the same clone, rebuilding B0's second ECO round and the derivative from its clock tree.
-A0 and the 1 GHz grade are signed off in signoff-10 and the derivative in signoff-11: `SIGNOFF PASS` for all three (A0's and the derivative's runs with `--record`, since a figure of the record had moved), with all of the project's own checks passing; the derivative's floorplan check still fails on start utilization (*Three-way derivative*).
-B0 is not signed off on the present RTL: it fails the electrical check on one net at 167.3 ps against 160 ps (signoff-11, *Open for B0* below).
-Its signed-off database of signoff-9 is of the RTL before e097c07, which accepts a held request twice after a `rst_n` reset.
+Every design was laid out again from e097c07 in run signoff-10, one clean `make signoff` in a fresh clone (the vectors of 0644df3, which change no layout input, were taken in before the first `signoff run`), and runs signoff-11 and signoff-12 continued it in the same clone, rebuilding B0's second ECO round, the derivative from its clock tree, and then adding B0's third ECO round.
+A0 and the 1 GHz grade are signed off in signoff-10, the derivative in signoff-11 and B0 in signoff-12: `SIGNOFF PASS` for all four (A0's, the derivative's and B0's runs with `--record`, since a figure of the record had moved), with all of the project's own checks passing; the derivative's floorplan check still fails on start utilization (*Three-way derivative*).
 
 The outline of A0 is frozen: the floorplan stage takes the core of 128.304 x 79.92 um that 54% starting utilization gave at RTL freeze.
 
 ## Targets and results
 
-Figures are those of `signoff run` and of the project's own checks on each final database with extracted parasitics, from run signoff-10 for A0 and the grade and from signoff-11 for B0 and the derivative (commit e097c07 with the vectors of 0644df3, and the flow changes of signoff-11). B0's column is of a database that fails sign-off.
+Figures are those of `signoff run` and of the project's own checks on each final database with extracted parasitics, from run signoff-10 for A0 and the grade, from signoff-11 for the derivative and from signoff-12 for B0 (commit e097c07 with the vectors of 0644df3, and the flow changes of signoff-11 and signoff-12).
 The grade's limits are those of B0 at a period of 1.0 ns, and the derivative's those of B0 at 1.25 ns.
 
 | target | limit | A0 | B0 | 1 GHz grade | three-way derivative (not released) |
@@ -32,23 +30,23 @@ The grade's limits are those of B0 at a period of 1.0 ns, and the derivative's t
 | mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 19 of 20 | 30 of 30, 20 of 20 |
 | RTL coverage | 90% of lines and branches | 100% and 100% | the same | 100% and 100% | 100% and 100% |
 | gate-level runs | every run on both netlists | 24 of 24 items (12 runs) | 24 of 24 items | 24 of 24 items | 24 of 24 items |
-| standard cells | planned 17,000, ceiling 34,000, synthesized at most 51,000 | 16,254 synthesized, 19,362 placed | 19,707 placed | 17,450 synthesized, 21,021 placed | 14,788 synthesized (planned 15,000, ceiling 30,000), 18,198 placed |
+| standard cells | planned 17,000, ceiling 34,000, synthesized at most 51,000 | 16,254 synthesized, 19,362 placed | 19,709 placed | 17,450 synthesized, 21,021 placed | 14,788 synthesized (planned 15,000, ceiling 30,000), 18,198 placed |
 | die area | 11,060 to 11,180 um² | 11,172.2 um² | 11,172.2 um² (frozen) | 11,172.2 um² (A0's outline) | 9,042.5 um² (119.61 x 75.6 um, frozen) |
 | starting utilization | 54% | 53.81% (`make check-floorplan`) | as A0 | 55.03% (planned 55% in A0's outline) | **54.56%, over the check's 0.5% (`make w3-check-floorplan`), open** |
-| setup slack at SS, func | 0 ps or better | +59.9 ps | +132.4 ps | +27.0 ps at 1.0 ns | +40.1 ps |
+| setup slack at SS, func | 0 ps or better | +59.9 ps | +132.0 ps | +27.0 ps at 1.0 ns | +40.1 ps |
 | hold slack at FF, func and shift | 0 ps or better | +1.0 ps at 5 ps uncertainty | +2.9 ps at 10 ps uncertainty | +8.0 ps at 10 ps uncertainty | +4.9 ps at 10 ps uncertainty |
-| data-net transition, every corner and mode | 250 ps (A0), 160 ps (B0) | 245.7 ps at SS | **167.3 ps at SS, 2 pins over, open** | 136.8 ps at SS (limit 160 ps) | 146.2 ps at SS (limit 160 ps) |
+| data-net transition, every corner and mode | 250 ps (A0), 160 ps (B0) | 245.7 ps at SS | 139.7 ps at SS | 136.8 ps at SS (limit 160 ps) | 146.2 ps at SS (limit 160 ps) |
 | clock-net transition, every corner and mode | at most 100 ps | 97.1 ps at SS (`make checks`) | 90.1 ps at SS | 73.7 ps at SS | 65.2 ps at SS (`make w3-checks`) |
 | register clock slew at TT | at most 60 ps | 35.1 ps | 35.4 ps | 35.3 ps | 50.2 ps |
-| port register skew at SS | at most 62.5 ps | 14.0 ps | 13.3 ps | 14.5 ps (limit 50 ps) | 20.7 ps |
-| SRAM clock lead at SS | about 60 ps | 42.9 to 57.4 ps (`make checks`) | 45.2 to 60.3 ps (tree frozen) | 63.7 to 74.5 ps (`make 1ghz-checks`) | 53.9 to 60.1 ps (`make w3-checks`) |
+| port register skew at SS | at most 62.5 ps | 14.0 ps | 13.1 ps | 14.5 ps (limit 50 ps) | 20.7 ps |
+| SRAM clock lead at SS | about 60 ps | 42.9 to 57.4 ps (`make checks`) | 45.3 to 60.4 ps (tree frozen) | 63.7 to 74.5 ps (`make 1ghz-checks`) | 53.9 to 60.1 ps (`make w3-checks`) |
 | routing, DRC and LVS | no violation | 0 | 0 | 0 | 0 |
 | static IR drop | at most 2% per rail | 1.08% at 2.5 mW per SRAM (an estimate) | 1.08% | 1.34% at 3.125 mW per SRAM (an estimate) | 1.07% at 2.5 mW per SRAM (an estimate) |
 | power on the bench workload at TT | none | 89.6 mW (an estimate, as above) | 89.7 mW | 113.1 mW (an estimate) | 68.8 mW (an estimate) |
 | SLVT share | at most 25% of cells | 2.3% (`make checks`) | 2.2% | 1.7% | 2.3% |
 | hold-buffer area | under 8% of cell area | 2.16% (`make checks`) | 2.16% | 3.06% | 2.54% |
 | utilization, final | at most 70% | 62.08% (`make checks`) | 62.92% | 64.00% | 65.45% |
-| ECO cells added | at most 3% of A0's instances | | 345 (249 in round 1, 96 in round 2; 1.78%) | 29 in its own ECO round | 23 in its own ECO round |
+| ECO cells added | at most 3% of A0's instances | | 347 (249 in round 1, 96 in round 2, 2 in round 3; 1.79%) | 29 in its own ECO round | 23 in its own ECO round |
 | ECO cells resized or moved | at most 5%, none by more than 2 um | | 0 (`make check-eco`) | 0 | 0 |
 | clock tree and SRAMs | frozen | | unchanged (`make check-eco`) | kept in its ECO | kept in its ECO |
 | equivalence to A0's final netlist | proved | | 6 of 6 items | to its own synthesized netlist: 6 of 6 items | to its own synthesized netlist: 6 of 6 items |
@@ -65,12 +63,8 @@ Three defects of the RTL, present in every design, were mended: two at commit 19
 - The run `rst_clk` of all three vector sets gained the sequence that fails before e097c07 and passes after it (commit 0644df3): at each of the five `cfg_clk` phases, `rst_n` falling at every `clk` edge between the two synchronizer samples of a performed access (27 positions at 1,250 ps, 32 at 1,000 ps), with a THRESH read or an AGGRESSOR write, `rst_n` at its minimum length and longer, `cfg_req` held 1 to 4 cycles after `cfg_ack`, and then reads of ID and THRESH or a write and reads of THRESH and AGGRESSOR. On the RTL of fc909a9 `rst_clk` fails in all three benches (A0's first mismatch: `cfg_rdata` expected 0x46424401, the ID, got 0x20081010, THRESH's reset value); on the present RTL every bench passes 16 of 16 runs.
 - Every ECO round now routes every data net again and keeps only the clock wires (`ECO_REROUTE_ALL`, `doc/eco.rst`), because with A0's wires kept the router stopped with DRT-1231, in B0's first round on the new A0 (signoff-8) and in the grade's round (signoff-9). The ECO's load split also halves loads that all fit in one group, which B0's net `_04921_` needed (signoff-9). No ECO or metal-change script became unused after either RTL change, since every design was laid out again from synthesis (signoff-8 and signoff-10), and B0 is still made by the ECO script on A0.
 - Routing every data net again moves nets that a round leaves alone: by up to 33 ps in B0's second round of signoff-10 and by up to 63 ps in signoff-11. The second round's target is 130 ps (150 ps before). The ECO stage runs the router again after a DRT-1231 stop with the wires of the named pin's net taken off, and fails when the router leaves any violation (signoff-11).
-
-Open for B0:
-
-- In signoff-11 the second round at 130 ps buffered 55 nets with 96 buffers (345 cells in both rounds, 1.78%) and fixed the net of signoff-10, but its routing raised `_09763_` (an `AND5x2` driving one load 67 um away) from 103.8 to 167.3 ps, so `signoff run` fails the electrical check on 2 pins and the B0 preview fails; every other check, the ECO check and the floorplan check pass, with setup +132.4 ps at SS and hold +2.9 ps at FF.
-- A second round that kept round 1's wires and routed only the 434 nets that its changes touched stopped with DRT-1231 on a scan enable pin and, once that net was routed again too, ended with 271 router violations. The cause was not found.
-- B0's hand-off views were not built on a passing database, and `make release` was not run.
+- B0 therefore has a third round, which keeps every wire but those of the nets that it changes and takes what the second round's routing left over 150 ps. In signoff-12 it buffered `_09763_` (an `AND5x2` driving one load 67 um away, which the second round's routing had raised from 103.8 to 167.3 ps) and added one hold buffer; its router started from 197 violations and ended with none. `signoff run --record` then gave `SIGNOFF PASS` (30 checks), with setup +132.0 ps at SS, hold +2.9 ps at FF and a worst data net of 139.7 ps, and the project's checks, the ECO check and the floorplan check passed.
+- A second round that kept round 1's wires and routed the 434 nets that its changes touched stopped with DRT-1231 on a scan enable pin and, once that net was routed again too, ended with 271 router violations (signoff-11). Why it did not converge while the third round did was not found.
 
 ## 1 GHz speed grade
 
