@@ -181,7 +181,7 @@ The ``regs`` and ``drift`` runs read 0x46424403 from the ID register on the RTL 
 W6 can no longer be covered by GDS equality, because A0's RTL changed at commit 1945a1d.
 A0's floorplan and power-grid scripts are unchanged since signoff-7, and A0 was built by them in signoff-8.
 The clock-tree script later gained the derivative's level of branch buffers, set only by the derivative's build, and run again on signoff-8's placed databases it wrote A0's and the grade's clock-tree databases byte for byte as before (w3-cts-3). With the derivative's SRAM trunks added, it wrote A0's clock-tree database of signoff-10 byte for byte again (signoff-11).
-W7 is covered in part: ``make signoff`` of the four designs ran in signoff-8 with the routing sessions at 7 threads, two side by side, and ended after 3 hours 10 minutes without B0.
+W7 is covered: ``make signoff`` of the four designs, B0's three ECO rounds included, ran from a clean clone in 3 hours 12 minutes in signoff-13, with the routing sessions at 7 threads, two side by side.
 
 .. list-table::
    :header-rows: 1
@@ -226,7 +226,7 @@ W7 is covered in part: ``make signoff`` of the four designs ran in signoff-8 wit
      - minor
      - The derivative's routing and ECO round add about an hour of 12-thread sessions to ``make signoff`` (3 h 47 min for three designs).
      - Thread counts planned so that ``make signoff`` of four designs ends within about 5 hours.
-     - signoff-8 (3 hours 10 minutes, without B0), in part
+     - signoff-13 (3 hours 12 minutes for the four designs)
    * - W8
      - minor
      - ``cells = 30000`` lets synthesis hold up to 1.5 times that, about three times the planned count.

@@ -830,4 +830,5 @@ Build time
 ``make signoff`` runs the derivative's chain (``make w3-signoff``) beside A0's, B0's and the grade's.
 Every detailed routing and ECO round runs at 7 threads, so that two of them share the pool's 15 slots, and the stages at 3 or 4 threads.
 In signoff-8, the first run of the four designs, the three routings took 37 minutes (A0), 38 (the grade, beside A0's) and 33 (the derivative, after them), and the grade's ECO round 28 minutes.
-That run ended after 3 hours 10 minutes without B0, whose first ECO round stopped in the router, and with the derivative's ECO round held for 51 minutes, so the time of a complete run of the four designs is still an estimate: about 3 hours 30 minutes with B0's two rounds.
+That run ended after 3 hours 10 minutes without B0, whose first ECO round stopped in the router.
+The first complete run of the four designs, signoff-13, took 3 hours 12 minutes, with B0's three ECO rounds after A0's routing.

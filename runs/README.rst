@@ -541,5 +541,14 @@ Area is standard cells, taps and SRAMs as ``report_design_area`` gives it.
      - 0
      - 62.92% utilization, 3,000.7 of standard cells, 347 cells added
      - signoff-12.rst
+   * - signoff-13
+     - one clean ``make signoff`` of 2362392, 3 hours 12 minutes: ``SIGNOFF PASS`` for A0, B0, the grade and the derivative with the record compared, own checks and views checks pass; status 2 only from the derivative's listed floorplan miss; every final DEF equal to the runs before
+     - +59.9, +132.0, +27.0, +40.1 (sign-off, func)
+     - 0.0
+     - +1.0, +2.9, +8.0, +4.9 (FF)
+     - 0
+     - 0
+     - as signoff-10 to signoff-12
+     - signoff-13.rst
 
 place-2 took over the fixes found in place-1 (gain-based buffering, no blockages at legalization, tie cells counted in the outline) and made no decision of its own.

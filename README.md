@@ -15,12 +15,14 @@ A three-way derivative, `whinchat_fbd_w3`, is A0's RTL with three ways per table
 The RTL of every design changed at commit 1945a1d and again at commit e097c07: the register port takes no held `cfg_req` as a new request after its `cfg_ack`, through either reset, and the `rst_n` pin holds `m_axis_tvalid` low (see *Register port and event valid in reset*).
 Every design was laid out again from e097c07 in run signoff-10, one clean `make signoff` in a fresh clone (the vectors of 0644df3, which change no layout input, were taken in before the first `signoff run`), and runs signoff-11 and signoff-12 continued it in the same clone, rebuilding B0's second ECO round, the derivative from its clock tree, and then adding B0's third ECO round.
 A0 and the 1 GHz grade are signed off in signoff-10, the derivative in signoff-11 and B0 in signoff-12: `SIGNOFF PASS` for all four (A0's, the derivative's and B0's runs with `--record`, since a figure of the record had moved), with all of the project's own checks passing; the derivative's floorplan check still fails on start utilization (*Three-way derivative*).
+Run signoff-13, one clean `make signoff` of commit 2362392 in a fresh clone (3 hours 12 minutes), built all four designs again with every final DEF byte for byte as before, gave `SIGNOFF PASS` for all four with the record compared, and passed the project's checks, the ECO check and the views checks of every design; it ended with status 2 only on the derivative's listed floorplan miss.
+`make release` in the same clone gave `SIGNOFF PASS` at `--release` for A0, B0 and the grade.
 
 The outline of A0 is frozen: the floorplan stage takes the core of 128.304 x 79.92 um that 54% starting utilization gave at RTL freeze.
 
 ## Targets and results
 
-Figures are those of `signoff run` and of the project's own checks on each final database with extracted parasitics, from run signoff-10 for A0 and the grade, from signoff-11 for the derivative and from signoff-12 for B0 (commit e097c07 with the vectors of 0644df3, and the flow changes of signoff-11 and signoff-12).
+Figures are those of `signoff run` and of the project's own checks on each final database with extracted parasitics, from run signoff-10 for A0 and the grade, from signoff-11 for the derivative and from signoff-12 for B0 (commit e097c07 with the vectors of 0644df3, and the flow changes of signoff-11 and signoff-12), and the same again in the clean run signoff-13.
 The grade's limits are those of B0 at a period of 1.0 ns, and the derivative's those of B0 at 1.25 ns.
 
 | target | limit | A0 | B0 | 1 GHz grade | three-way derivative (not released) |
